@@ -1,0 +1,20 @@
+// Coefficient bus pass-through in two register stages.
+module pue_passthru (
+  input  logic         clk,
+  input  logic [511:0] in_data,
+  input  logic [15:0]  in_side,
+  output logic [511:0] out_data,
+  output logic [15:0]  out_side
+);
+
+  logic [511:0] stage_data;
+  logic [15:0]  stage_side;
+
+  always_ff @(posedge clk) begin
+    stage_data <= in_data;
+    stage_side <= in_side;
+    out_data <= stage_data;
+    out_side <= stage_side;
+  end
+
+endmodule
