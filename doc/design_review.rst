@@ -1,0 +1,178 @@
+Design review
+=============
+
+Each row below is a case in which the design, as first planned, fails. It gives the failing case, its
+severity, the change that removes it (or the reason why none is needed), and the test or run that
+shows it removed. Rows DR-1 to DR-12 were found in the review of the plan before design work. Rows
+DR-13 to DR-16 came up while the micro-architecture was fixed and were reviewed the same way.
+
+A fault is serious when it gives wrong results, loses data or misses a target of the specification.
+It is minor when it costs margin or decides a parameter.
+
+The last column says whether the covering test or run has been made. The schedule model passes at
+both lane counts. No bench run and no trial run has been recorded yet, so rows that rest on them read
+planned. A row becomes covered when its test passes or its run record is in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 27 9 30 20 8
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+     - Status
+   * - DR-1
+     - At four lanes with two idle lines, writes trail reads by 8 cycles. At a downdate boundary the
+       new read bank would take 8 trailing writes, 12 column reads and 256 update reads, which is 276
+       accesses in 272 cycles, and the tone slot would grow from 68 to 69 cycles.
+     - Serious
+     - Column ``k`` is not read in the update pass. Its four words are written from the column
+       scaler, as zeros or as the raw column for a small pivot. The write-side roles switch after the
+       read side. A read bank then carries 240 update reads, 12 column reads and 4 trailing writes a
+       downdate.
+     - ``tests/model/test_schedule.py`` at two and four lanes across downdate and batch boundaries.
+       Bench ``test=workload`` at two lanes (tone slot). Bench ``test=workload`` at four lanes.
+     - Model covered, bench planned
+   * - DR-2
+     - At two lanes, update reads and their writes 8 cycles later both fall on even cycles. Writes
+       that crossed a downdate boundary would meet the next downdate's reads on the same bank, four
+       times a boundary.
+     - Minor
+     - The two-lane slot ends its update reads at cycle 118 and its writes at cycle 126, inside the
+       136-cycle slot, so no write crosses a slot boundary.
+     - ``tests/model/test_schedule.py`` at two lanes.
+     - Covered
+   * - DR-3
+     - At four lanes the last word of a tone is read at slot cycle 67 and reaches operand select at
+       69. A scaled-column set swapped at the slot boundary (68) would give it the next tone's
+       ``c[i]`` and ``k``.
+     - Serious
+     - Two scaled-column sets, chosen by tone parity. Each update read carries its set, word,
+       first-word flag and last flag down the pipeline, so every word uses its own tone's set
+       whatever the slot boundary.
+     - Bench ``test=random`` with a different line in each downdate, at two and four lanes.
+     - Planned
+   * - DR-4
+     - The platform's simulation model of ``fakeram_256x128`` ORs each write into the old word, so
+       every downdate over a used bank is wrong in our own simulations.
+     - Serious
+     - Every simulation uses the project's plain-write model of the macro, in which a write replaces
+       the word.
+     - ``tests/unit/fakeram_model_tb.sv`` (write over a non-zero word). Every bench run.
+     - Planned
+   * - DR-5
+     - At a downdate boundary a column read from one bank and an update read from another fall in
+       the same cycle, with one read-data register between them.
+     - Minor
+     - The column scaler has its own six-way read mux and register.
+     - ``tests/model/test_schedule.py``. Bench ``test=workload`` and ``test=random`` at four lanes.
+     - Model covered, bench planned
+   * - DR-6
+     - Core reset alone during a register read. The core raises its acknowledge, the reset clears it
+       two cycles later, and the port may return 0. After the reset the core repeats the read and
+       raises an acknowledge that no request owns, which completes the host's next access without
+       performing it.
+     - Serious
+     - The core reset clears the core's acknowledge only while the synchronized request is low, and
+       no access is performed during the reset. An access taken before the reset completes exactly
+       once, and one that arrives during it waits until it ends.
+     - Bench ``test=reset_core``, with the reset at every phase of a register access and an access in
+       the first cycle after the reset.
+     - Planned
+   * - DR-7
+     - A request with SOURCE = finished names batch 20 after its bank was reused for batch 22. The
+       engine downdates batch 22 and returns it as batch 20 without an error. The same happens with a
+       batch count of three and after a core reset.
+     - Serious
+     - Each bank's role entry holds a batch tag and a valid bit, cleared by the core reset and on
+       reuse. A finished request is accepted only when every batch it names is held, and those banks
+       are then locked against the loader. Otherwise it is refused with code 3, as is a count above
+       two.
+     - Bench ``test=finished``: a held batch, an overwritten batch, a count of three, and a request
+       after a core reset.
+     - Planned
+   * - DR-8
+     - A core reset sampled at one edge acts at the next, but the registered ``s_axis_tready`` is
+       still 1 in the cycle between, so a beat (possibly the last of a batch) completes and is lost.
+       ``m_axis_tvalid`` has the same fault.
+     - Serious
+     - ``s_axis_tready`` and ``m_axis_tvalid`` are gated at the port with the registered reset, so
+       the first edge that samples ``rst_n`` low blocks the handshake in the next cycle.
+     - Bench ``test=reset_core`` on the first, a middle and the last beat, with an assertion that no
+       handshake completes during the reset.
+     - Planned
+   * - DR-9
+     - At four lanes the lanes under the middle SRAM pair get 1,800 to 2,200 um2 for 1,900 to 2,500
+       um2 of cells. The south band reaches 62 to 73% after growth while 3,500 um2 east of the SRAM
+       row stays empty.
+     - Serious at four lanes
+     - The pivot unit and column scaler are placed east of the SRAM row, and the lane region is sized
+       from the chosen lane count.
+     - Trial placement run record in ``runs/``: density map, region utilization from the floorplan
+       check, placed timing.
+     - Planned
+   * - DR-10
+     - The growth allowance of 10 to 20% leaves out the SRAM input hold buffers (about 4,100), port
+       buffers (about 1,430), scan hold buffers (about 1,500) and the clock tree. Placed counts move by
+       several thousand cells, enough to change the choice of lane count.
+     - Minor (decides the lane count)
+     - The cell estimate counts these classes. The lane count is chosen on the placed count measured
+       in the trial run.
+     - Trial run record in ``runs/`` with cell counts by class.
+     - Planned
+   * - DR-11
+     - The pass-through can cross the SRAM row only on M6, because M5 and M7 are vertical. It needs
+       528 of about 980 usable tracks, with power via stacks and any stream bus competing for them.
+     - Minor
+     - M6 is the crossing layer. The strap pitch keeps 528 tracks and a margin free over the row,
+       and the stream buses stay in the south band.
+     - Global route of the trial run, record in ``runs/``: M6 usage and overflow over the SRAM row.
+     - Planned
+   * - DR-12
+     - If the ``cfg_req`` pin fed the core's synchronizer, the core could see a request about 4 ns
+       after the ``cfg_clk`` edge, before the fields are captured at 5 ns.
+     - Minor
+     - The cfg-domain request flop, loaded in the same cycle as the fields, is the signal that is
+       synchronized.
+     - Sign-off clock-domain crossing check (qualified data). Bench ``test=reset_cfg`` and the
+       register accesses of every bench run.
+     - Planned
+   * - DR-13
+     - A request with SOURCE = finished could overwrite a result that is still being written back.
+     - Serious
+     - Busy lasts until the last beat of the request's last result has been taken, and a START while
+       busy is refused with code 1. A finished request can therefore be accepted only when every
+       finished bank has been written back.
+     - Bench ``test=errors`` (requests while busy, a finished request among them),
+       ``test=finished``, and ``test=backpressure`` (a finished request after a held-off
+       write-back).
+     - Planned
+   * - DR-14
+     - Two finished banks could hold the same batch tag, and a finished request could then start from
+       the older result.
+     - Serious
+     - When a result is finished, every other entry with the same batch tag loses its valid bit.
+     - Bench ``test=finished``: one batch streamed twice with different lines, then continued from
+       the finished result.
+     - Planned
+   * - DR-15
+     - After a core reset in the middle of a batch, the block and the coefficient memory could resume
+       the streams out of step.
+     - Serious
+     - By an integration rule, ``rst_n`` also resets the coefficient memory's two stream ends, which drop
+       interrupted and queued transfers and restart at beat 0 of the next request. The block drops
+       its partial batch.
+     - Bench ``test=reset_core``, with the reset in the middle of a batch on the input and on the
+       output stream.
+     - Planned
+   * - DR-16
+     - At two lanes the element update would take 9 cycles against the specification's limit of 8 if
+       both halves of a word waited for a pack register.
+     - Serious
+     - At two lanes the second half's result register feeds the bank input register directly, beside
+       the first half held in the pack register, so the write falls at E8.
+     - Assertion in the RTL that every update write follows its read by exactly 8 cycles, checked in
+       every bench run at two lanes. The project's element-update latency check.
+     - Planned

@@ -1,0 +1,671 @@
+Plan
+====
+
+The precoder update engine ``pue`` serves one 16-line group of a G.fast vectoring processor across
+2,048 tones. When lines go idle, the precoder for the active lines is the Schur complement of the
+stored full inverse, and we build it with one rank-1 downdate per idle line. For idle line ``k`` the
+16 x 16 precoder ``P`` of a tone becomes
+
+``P'[i][j] = P[i][j] - c[i] * p[j]``, with ``c[i] = P[i][k] * r``, ``p[j] = P[k][j]`` and
+``r = 1 / P[k][k]``,
+
+and row ``k`` and column ``k`` of ``P'`` are zero. The matrix stays 16 x 16, so a line that is
+already idle has a zero pivot and is passed over by the small-pivot rule. The exact arithmetic, the
+stream format and the register map are in the Interface document, sections Arithmetic, Streams and
+Registers.
+
+The block is flat, in ASAP7, with one instance on the chip. It runs at 1.0 GHz and holds its data in
+six 256 x 128 single-port SRAMs. The lane count ``LANES`` is a parameter, 2 or 4, and we build with
+two.
+
+
+Targets
+-------
+
+These are the specification's targets. Figures that a run must measure are recorded in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Target
+   * - Core clock
+     - 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, setup uncertainty 30 ps, hold uncertainty 8 ps, hold
+       also met at FF
+   * - Register port clock
+     - 200 MHz, asynchronous to the core, 2.0 ns input and output delay
+   * - Stream ports
+     - 400 ps input and output delay
+   * - Pass-through ports
+     - 450 ps input delay, 500 ps output delay
+   * - Element update, SRAM read to SRAM write
+     - At most 8 cycles
+   * - Pivot chain, diagonal read to scaled column in registers
+     - At most 34 cycles
+   * - Pass-through
+     - Exactly 2 cycles
+   * - Tone slot
+     - 272 / ``LANES`` cycles for one downdate of one tone
+   * - Modes
+     - Functional, and scan shift at 100 MHz
+   * - Test
+     - Full scan, synchronous reset, clock gating on the lanes and staging banks
+   * - Threshold voltage
+     - SLVT at most 25% of cells, LVT unrestricted
+   * - Fanout after cloning
+     - No pivot-row, scaled-column or lane-enable register drives more than 24 loads
+   * - Static IR drop
+     - At most 3% per rail, with 5 mW per SRAM
+   * - Size
+     - About 50,000 placed standard cells plus six SRAMs
+   * - Outline
+     - About 1.6:1, wide east to west, 53% starting utilization, fixed at RTL freeze
+
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 20 62
+
+   * - Unit
+     - Module
+     - Job
+   * - Batch loader
+     - ``pue_stream_in``
+     - Input register slice and skid buffer, writes beat ``b`` of a batch to address ``b`` of its
+       loading bank, checks ``tlast``
+   * - Write-back
+     - ``pue_stream_out``
+     - Reads a finished bank in address order through its own six-way mux and register, small FIFO
+       with read credits in front of the output stream
+   * - Pivot unit
+     - ``pue_pivot``
+     - Magnitude squared, small-pivot flag, normalization, 256-entry seed table, one Newton-Raphson
+       step, conjugate scale, reciprocal rounded to Q2.15
+   * - Seed table
+     - ``pue_seed_table``
+     - Generated from the reference model by ``model/gen_seed_table.py``
+   * - Column scaler
+     - ``pue_colscale``
+     - Own six-way column read mux and register, raw column capture, complex multipliers for
+       ``c[i]``, two scaled-column sets, pivot-row register, column ``k`` writes
+   * - Update lanes
+     - ``pue_lane`` x ``LANES``
+     - Complex multiply-subtract, one coefficient a lane a cycle, own clock gate
+   * - Sequencer
+     - ``pue_seq``
+     - Request checks, status, bank role table with batch tags, batch and tone-slot counters, line
+       order, SRAM addresses, tag pipeline
+   * - Bank crossbar
+     - ``pue_bank_xbar``
+     - Bank input registers and their muxes for six request sources, update read-data mux and
+       register
+   * - SRAM wrapper
+     - ``pue_sram`` x 6
+     - ``fakeram_256x128`` behind its clock gate
+   * - Register port
+     - ``pue_regs``
+     - Four-phase handshake in the ``cfg_clk`` domain, crossing to the core, register file
+   * - Pass-through
+     - ``pue_passthru``
+     - Two stages of 528 flops, no reset, no enable
+   * - Cell wrappers
+     - ``pue_clock_gate``, ``pue_sync``
+     - Clock gate with test enable, two-flop synchronizer
+
+
+Storage and bank roles
+----------------------
+
+Words are stored column by column within a tone. The word at address ``tone*64 + j*4 + w`` holds rows
+``4w`` to ``4w+3`` of column ``j``, row ``4w+q`` in coefficient ``q``. A bank holds one batch of four
+tones in its 256 words, and the streams use the same order, so a beat's index is its address.
+
+The column order lets a tone's update fit the slot. For each tone the read side carries the 60 words
+of the update, which leave out column ``k``, and the 4 words of the next tone's column ``k``. Column
+``k`` itself is written from the column scaler, as zeros or as the raw column for a small pivot. Within
+each column ``j`` the word holding row ``k`` is read first, and ``p[j]`` is taken from it as it
+arrives. It is bypassed to the lanes for that word and held in the pivot-row register for the other
+three. The pivot row is never read on its own.
+
+Each bank has an entry in the sequencer's role table with a role, a batch tag and a valid bit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Role
+     - Use
+   * - Free
+     - Not in use.
+   * - Loading
+     - Takes a batch from the input stream.
+   * - Staged
+     - Holds a loaded batch, or a held result named by a finished request, until the engine takes it.
+   * - Working read
+     - Read by the update pass of the current downdate.
+   * - Working write
+     - Written by the update pass of the current downdate.
+   * - Finished
+     - Holds a result. It is written back in order of age and stays valid after that until reused.
+
+A batch's staged bank becomes its working read bank and a free bank its working write bank, and the
+two swap on every downdate. After the last downdate the bank holding the result is finished and the
+other is freed. In steady state two banks stage, two work and two hold finished results. A new bank is
+taken from the free banks first, and otherwise from the oldest finished result that has been written
+back.
+
+The valid bit is cleared by the core reset and on reuse. When a result is finished, every other entry
+with the same batch tag loses its valid bit, so one batch number is never held twice. A request with
+SOURCE = finished is accepted only when every batch it names is held. Its banks are then staged,
+which locks them against the loader and ends their held state. Busy lasts until the last result has been written back, so such a
+request never starts from a bank that is still being written back.
+
+
+Pipelines
+---------
+
+Times are counted from the request time ``n``, the cycle in which a request is presented to the bank
+crossbar. The crossbar registers the request at edge ``n+1`` and the SRAM samples it at edge ``n+2``,
+which we call E0. Read data leave the macro after E0 and are registered by their consumer at E1.
+
+Element update
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 10 41 41
+
+   * - Stage
+     - Edge
+     - Two lanes
+     - Four lanes
+   * - E0
+     - ``n+2``
+     - SRAM read
+     - SRAM read
+   * - E1
+     - ``n+3``
+     - Update read-data register in the crossbar
+     - Update read-data register in the crossbar
+   * - E2
+     - ``n+4``
+     - Operand registers, first half (coefficients 0 and 1)
+     - Operand registers, lane ``q`` takes coefficient ``q``
+   * - E3
+     - ``n+5``
+     - Multiply, first half. Operand registers, second half (coefficients 2 and 3)
+     - Multiply
+   * - E4
+     - ``n+6``
+     - Multiply and round, first half. Multiply, second half
+     - Multiply and round
+   * - E5
+     - ``n+7``
+     - Result register, first half (subtract, saturate, zero). Multiply and round, second half
+     - Result register (subtract, saturate, zero)
+   * - E6
+     - ``n+8``
+     - Pack register takes the first half. Result register, second half
+     - Pack register
+   * - E7
+     - ``n+9``
+     - Bank input register takes the pack register and the second half's result register
+     - Bank input register
+   * - E8
+     - ``n+10``
+     - SRAM write
+     - SRAM write
+
+The write request is presented at ``n+8`` for a read presented at ``n``, so the element update takes
+exactly 8 cycles from SRAM read to SRAM write, the specification's limit. Each stage holds one job of
+about 700 ps at SS, so there is no spare stage. At two lanes the second half goes straight from its
+result register to the bank input register. Holding it in the pack register as well would make the
+update 9 cycles.
+
+Each update read carries a tag down the pipeline (scaled-column set, word, first word of the column,
+last word of the batch). The lanes take ``c[i]`` from the set named by the tag, so a word never uses
+the next tone's values, wherever the slot boundary falls.
+
+Pivot chain
+~~~~~~~~~~~
+
+Column reads have their own path. The column scaler muxes the six SRAM outputs itself and registers
+the word at E1. A column is read diagonal word first (``w = k/4``), then the other three words in
+ascending order. The chain is built as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Stage
+     - Step
+   * - E0
+     - SRAM read of the diagonal word
+   * - E1
+     - Column word into the raw column register of the column scaler
+   * - E2
+     - Diagonal into the pivot unit's input register
+   * - E3
+     - Squares of the real and imaginary parts
+   * - E4
+     - Magnitude squared, small-pivot threshold, normalization
+   * - E5
+     - Seed lookup
+   * - E6
+     - ``t = x * y0``
+   * - E7
+     - ``y1``
+   * - E8
+     - Partial products of ``a * y1`` and ``b * y1``
+   * - E9
+     - Product sums
+   * - E10
+     - Shift by ``sh``, rounding and saturation of the reciprocal to Q2.15
+   * - E11 to E18
+     - Column operand register, two rows a cycle
+   * - E12 to E19
+     - Partial products of ``c``
+   * - E13 to E20
+     - Rounded ``c`` values into the set, the last at E20
+
+The pivot unit's ``LATENCY`` (9 cycles from its input to its result) and the column scaler's
+``PIVOT_CHAIN`` (20 cycles, E0 to E20) fix the chain's length, and assertions check both. The chain
+is 14 cycles inside the specification's limit of 34.
+
+The chain must finish before the next tone's first word selects its operands, one cycle before E2 of
+that word. At four lanes the diagonal read of the next tone is presented at slot cycle 24 (tone 0), 20
+(tones 1 and 2) or 28 (tone 3). The set is complete 22 cycles later, by cycle 46, 42 or 50, and would
+be by cycle 60, 56 or 64 at the limit of 34. The next tone's first word selects its operands at cycle
+71, or 75 when the next slot is a tone 0, which leaves 25 cycles as built and 11 at the limit. At two
+lanes the diagonal read is at cycle 9, the set is complete by cycle 31, and the next tone needs it at
+cycle 139. The last column word is read at cycle 15 and captured at 18, before the column products
+start at 22.
+
+Two scaled-column sets, chosen by tone parity, let a tone's column scaling run during the previous
+tone's update. Each set holds 16 values of 32 bits, the line ``k`` and the small-pivot flag. For a
+small pivot the set holds the raw column, the lanes use ``c = 0``, and the column ``k`` writes write
+the raw words back.
+
+
+Slot programs
+-------------
+
+A tone slot is ``SLOT = 272 / LANES`` cycles. The tables give the request-time cycle ``c`` within the
+slot. ``R`` is the working read bank and ``W`` the working write bank. Update writes follow their
+reads by 8 cycles, to the same address in ``W``.
+
+At two lanes (``SLOT = 136``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Access
+     - Cycles
+   * - Column ``k`` writes of tone ``t`` into ``W`` (``w`` = 0 to 3)
+     - 1, 3, 5, 7
+   * - Update reads of tone ``t`` from ``R``
+     - 0, 2, ..., 118
+   * - Column reads of the next tone, from its bank
+     - 9, 11, 13, 15
+   * - Update writes into ``W``
+     - 8, 10, ..., 126
+
+Every write falls inside its own slot, so nothing crosses a slot boundary.
+
+At four lanes (``SLOT = 68``), by the tone's position in the downdate:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 26 18 24
+
+   * - Tone
+     - Column ``k`` writes
+     - Update reads
+     - Column reads
+     - Trailing writes in the next slot
+   * - 0
+     - 0 to 3
+     - 4 to 23, 28 to 67
+     - 24 to 27
+     - 0 to 7
+   * - 1
+     - 28 to 31
+     - 0 to 19, 24 to 63
+     - 20 to 23
+     - 0 to 3
+   * - 2
+     - 4 to 7
+     - 0 to 19, 24 to 63
+     - 20 to 23
+     - 0 to 3
+   * - 3
+     - 4 to 7
+     - 0 to 19, 24 to 63
+     - 28 to 31, from the next downdate's read bank
+     - 0 to 3
+
+The column reads of tone 3 are for tone 0 of the next downdate, or of the next batch. A read bank
+then carries 240 update reads, 12 column reads and 4 trailing writes of the previous downdate, 256
+accesses in 272 cycles. A prologue slot, with only the column reads of the next tone, runs when a
+batch starts with nothing before it. Idle cycles can fall between slots while the engine waits for a
+bank or a staged batch, but a slot never stretches. The schedule model (``tests/model/test_schedule.py``)
+checks at both lane counts, across downdate and batch boundaries, that no bank is asked for two
+accesses in one cycle and that every slot is 272 / ``LANES`` cycles.
+
+
+Clocking and resets
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 16 52
+
+   * - Clock
+     - Functional
+     - Scan shift
+     - Domain
+   * - ``clk``
+     - 1.0 ns
+     - 10 ns
+     - Everything but the register port's cfg half
+   * - ``cfg_clk``
+     - 5.0 ns
+     - 10 ns
+     - Register port handshake, ``cfg_ack``, ``cfg_rdata``, status synchronizers
+
+Both clocks have 30 ps setup and 8 ps hold uncertainty and 5% OCV. Setup is met at SS, 0.63 V, 100 C
+and hold at SS and FF. The two clocks are asynchronous and cross only in the register port:
+
+- The cfg-domain request flop, loaded in the same cycle as the captured ``cfg_we``, ``cfg_addr`` and
+  ``cfg_wdata``, reaches the core through a ``pue_sync``. The core uses the captured fields only while
+  the synchronized request is high, by which time they have been steady for at least two core cycles.
+- The core's acknowledge returns through a ``pue_sync``. The cfg side loads ``cfg_rdata`` from the
+  core's held read data only after the synchronized acknowledge, and the core holds that data until
+  the request falls.
+- Busy, done and small pivot seen each cross through their own ``pue_sync``.
+
+The ``clk`` tree has a gated branch for each lane, enabled while the lane has an operand load or a
+valid stage, and one for each SRAM, enabled by the bank's ``ce``. Every gate is an
+``ICGx1_ASAP7_75t_R`` behind ``pue_clock_gate``, with ``scan_en`` on its test enable. Gating the SRAM
+clock with ``ce`` also keeps the macro from clocking a cycle without an access, after which its
+model's read data would be unknown.
+
+Both resets are synchronous, active low at the pins, and registered once before fan-out, ``rst_n``
+in ``pue`` and ``cfg_rst_n`` in ``pue_regs``. Valid and control flops are reset and datapath flops are
+not. Each reset acts on its own domain only. ``s_axis_tready`` and ``m_axis_tvalid`` are gated with
+the registered core reset at the port. What each reset does at the ports is given in the Interface
+document, section Resets.
+
+Scan is full scan with 16 chains, stitched in the layout flow. The ``cfg_clk`` flops are on chains of
+their own, so no chain crosses between the clocks. At about 5,600 flops (estimate) a chain holds about
+350.
+
+The block is flat, so the flat timing check across a hierarchy does not apply, and the IR-drop limit
+is not split with another level.
+
+
+Floorplan
+---------
+
+The outline is a rectangle about 205 um wide and 128 um tall, 1.6:1, wide east to west. The regions
+follow the data flow from the coefficient memory on the west to the apply engine on the east.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 24 12 44
+
+   * - Region
+     - Size (um)
+     - Area (um2)
+     - Contents
+   * - West column
+     - 15 x 128
+     - 1,920
+     - Pass-through stage 1 beside the ``pt_in`` pins in the upper part, stream slices, skid buffer
+       and write-back FIFO beside the stream pins in the lower part
+   * - SRAM row
+     - 136.3 x 84, north edge
+     - 11,450
+     - Six macros (8,427 um2) in three pairs, with a 12 um channel in each pair (3,024 um2) for the
+       pair's bank input registers and read-data muxes
+   * - North-east
+     - 40 x 84, east of the SRAM row
+     - 3,360
+     - Pivot unit and column scaler
+   * - East column
+     - 12 x 128
+     - 1,536
+     - Pass-through stage 2 beside the ``pt_out`` pins
+   * - South band
+     - 178 x 44, between the columns
+     - 7,832
+     - Lanes under the middle and east pairs, sequencer and crossbar under the channels, register
+       port against the south edge
+
+In each SRAM pair the west macro is mirrored (MY) and the east macro is in N, so both pin edges face
+the channel between them. The row is 3 x (16.72 + 12 + 16.72) = 136.3 um wide.
+
+The pass-through crosses the block on M6 over the SRAM row, because M6 is the only horizontal signal
+layer above the macros' M1 to M4 blockage. M5 and M7 are vertical. The row's 84 um give 1,312 M6
+tracks at 64 nm, about 980 after global-route derating, of which the pass-through needs 528. Power
+straps and their via stacks over the row must leave at least that many free, and the stream buses
+stay in the south band.
+
+Signals route on M1 to M7, and M8 and M9 carry power. The block's supply pins are on M9. M5 straps
+cross the SRAMs' M4 supply pins.
+
+Pins per edge
+~~~~~~~~~~~~~
+
+Counted from the port table:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 60 12 16
+
+   * - Edge
+     - Ports
+     - Pins
+     - Average pitch
+   * - West
+     - ``clk`` 1, ``rst_n`` 1, ``s_axis_*`` 131, ``m_axis_*`` 131, ``pt_in_*`` 528
+     - 792
+     - 162 nm over 128 um
+   * - East
+     - ``pt_out_*`` 528
+     - 528
+     - 242 nm over 128 um
+   * - South
+     - ``cfg_*`` 75, ``status_*`` 3, ``scan_*`` 33
+     - 111
+     - 1.6 um over 178 um
+   * - North
+     - None (SRAM row)
+     - 0
+     -
+   * - Total
+     -
+     - 1,431
+     -
+
+The 528 ``pt_in`` pins sit in the upper 84 um of the west edge beside stage 1, one every 159 nm,
+which is one in about every third track of M4 (48 nm pitch). The 264 stream, clock and reset pins
+take the lower 44 um at 167 nm.
+
+Port budgets
+~~~~~~~~~~~~
+
+Every input goes into a flop and every output comes from a flop, so the block's share of a port
+path is only the wire and buffers between the pin and that flop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - Ports
+     - External delay
+     - Left inside the block (period less delay and 30 ps)
+   * - ``s_axis_*``, ``m_axis_*``, ``rst_n``
+     - 400 ps
+     - 570 ps
+   * - ``pt_in_*``
+     - 450 ps
+     - 520 ps
+   * - ``pt_out_*``
+     - 500 ps
+     - 470 ps
+   * - ``cfg_*``, ``status_*``
+     - 2.0 ns of 5.0 ns
+     - 2.97 ns
+   * - Every port in scan shift
+     - 2.0 ns of 10 ns
+     - 7.97 ns
+
+Stage 1 of the pass-through sits beside the ``pt_in`` pins and stage 2 beside the ``pt_out`` pins for
+these budgets. The crossing between the stages has the whole cycle.
+
+
+Sizes and margins
+-----------------
+
+Cell estimate
+~~~~~~~~~~~~~
+
+The counts below are estimates, not measurements. The trial run measures the synthesized and placed
+counts, and its record in ``runs/`` replaces them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Unit or class
+     - Two lanes
+     - Four lanes
+   * - Update lanes (4,800 each)
+     - 9,600
+     - 19,200
+   * - Column scaler arithmetic
+     - 9,000
+     - 9,000
+   * - Column scaler registers and column mux
+     - 3,000
+     - 3,000
+   * - Pivot unit
+     - 7,500
+     - 7,500
+   * - Bank crossbar
+     - 2,200
+     - 2,200
+   * - Pass-through
+     - 1,100
+     - 1,100
+   * - Streams
+     - 1,000
+     - 1,000
+   * - Sequencer and register port
+     - 2,300
+     - 2,300
+   * - **Synthesized**
+     - **35,700**
+     - **45,300**
+   * - Hold buffers on SRAM inputs (about 5 on each of 6 x 138 pins)
+     - 4,140
+     - 4,140
+   * - Port buffers (one on each of 1,431 ports, 1,056 of them the pass-through's)
+     - 1,430
+     - 1,430
+   * - Scan hold buffers
+     - 1,500
+     - 1,500
+   * - Clock tree
+     - 300
+     - 300
+   * - **Before setup repair**
+     - **43,100**
+     - **52,700**
+   * - **Placed, with setup repair**
+     - **45,000 to 48,000**
+     - **56,000 to 59,000**
+
+The specification asks for about 50,000 placed cells. The estimate puts two lanes 2,000 to 5,000
+below it and four lanes 6,000 to 9,000 above, so we build with two lanes. Both lane counts must
+meet 272 / ``LANES``, which the schedule model checks, and the choice is confirmed on the placed
+count measured in the trial run.
+
+Outline and utilization
+~~~~~~~~~~~~~~~~~~~~~~~
+
+At two lanes we expect about 5,600 flops. At 0.36 um2 a scan flop and 0.10 um2 a gate, the
+synthesized standard-cell area is about 5,600 x 0.36 + 30,100 x 0.10 = 5,030 um2 (estimate). The
+synthesized area itself is measured in the trial run (see ``runs/``).
+
+The six SRAMs take 6 x 16.72 x 84 = 8,427 um2. The core area at 53% utilization is
+
+``A_core = (A_cells + 8,427 um2) / 0.53``
+
+which gives 25,390 um2 for the estimate, or 201 x 126 um at 1.6:1. The regions above need
+15 + 136.3 + 40 + 12 = 203 um of width and 84 + 44 = 128 um of height, so we take 205 x 128 um
+(26,240 um2, 1.60:1). This outline is at 51% with the estimated cells and reaches 53% at 5,480 um2 of
+cells. At RTL freeze the outline is set from the synthesized area measured in the trial run by the
+formula above and is not changed after.
+
+By the same figures, and with about 2,000 of their flops in the scaled-column sets and the pivot
+pipeline, the pivot unit and column scaler need about 2,500 um2 (estimate). That is some 75% of the
+north-east region, well above the block's 53%. The part of the south band below that region
+(40 x 44 um) holds no other unit, so the two units can spread into it, which brings them to about
+50%. The lanes, sequencer and crossbar fill about a quarter of the rest of the south band at two
+lanes. The trial placement measures the utilization of each region.
+
+Pipeline depths
+~~~~~~~~~~~~~~~
+
+- Element update, 8 cycles. The stages are the SRAM read, the crossbar's read-data register, the
+  operand registers, two multiply stages, the result register, the pack register, the bank input
+  register and the SRAM write. Each stage is about one 700 ps job at SS, and the limit is 8.
+- Pivot chain, 20 cycles against the limit of 34. At four lanes the set is ready at least 25
+  cycles before the next tone needs it, and would still be 11 cycles early at the limit.
+- Pass-through, 2 cycles, exactly the two register stages. Between them lies only the wire across
+  the block and its buffers.
+- Tone slot, 272 / ``LANES``. At four lanes a tone needs 60 update reads and 4 column reads from the
+  read side, 64 of 68 cycles. At two lanes the lanes take two cycles a word, so the 60 words take
+  120 cycles and their writes end at cycle 126 of 136.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+The SRAMs draw 30 mW at 5 mW each, as the specification sets. Logic and clock add an estimated 15 to
+25 mW at TT, so the block draws 45 to 55 mW, which is 64 to 79 mA at 0.7 V. The sustained workload run
+provides the activity for the power analysis.
+
+The IR-drop limit is 3% of 0.7 V, 21 mV on each rail. Taken as one lumped resistance from the M9 pins
+to the worst point, that is about 0.27 ohm per rail at 79 mA. Because the block is flat, the whole 21
+mV is its own.
+
+
+Hazards
+-------
+
+- The ``p[j]`` bypass for the first word of each column is the one same-cycle dependence in the lanes.
+- At four lanes a tone's read side carries 64 accesses in 68 cycles, and the trailing writes of the
+  previous downdate take 4 more of the read bank's cycles. An extra read per tone would break
+  272 / ``LANES``.
+- The platform's ``fakeram_256x128`` simulation model ORs each write into the old word. Every
+  simulation uses the project's plain-write model of the macro (``sim/fakeram_256x128.v``).
+- The macro model drives unknown read data after a clocked cycle with ``ce`` low, so read data are
+  captured only after a real read.
+- The scaled-column and pivot-row registers fan out to every lane. The lane operand registers are
+  cloned per lane, and every cloned register is listed with its fanout before and after.
+
+
+Runs
+----
+
+The schedule model (``tests/model/test_schedule.py``) passes at both lane counts. No bench run of the
+whole block and no trial run through placement and global route has been recorded yet. The Design
+review document lists which test or run covers each known fault. Every figure marked as an estimate
+above stays one until the trial run's record in ``runs/`` replaces it.
