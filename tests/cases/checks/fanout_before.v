@@ -1,0 +1,20 @@
+module top (clk, d, q, sink_q);
+  input clk;
+  input d;
+  output q;
+  output [6:0] sink_q;
+  wire wide_n;
+  wire wide_y;
+  wire narrow_n;
+  DFFHQNx1_ASAP7_75t_R \wide$_DFF_P_  (.CLK(clk), .D(d), .QN(wide_n));
+  INVx1_ASAP7_75t_R wide_inv (.A(wide_n), .Y(wide_y));
+  DFFHQNx1_ASAP7_75t_R \sink[0]$_DFF_P_  (.CLK(clk), .D(wide_y), .QN(sink_q[0]));
+  DFFHQNx1_ASAP7_75t_R \sink[1]$_DFF_P_  (.CLK(clk), .D(wide_y), .QN(sink_q[1]));
+  DFFHQNx1_ASAP7_75t_R \sink[2]$_DFF_P_  (.CLK(clk), .D(wide_y), .QN(sink_q[2]));
+  DFFHQNx1_ASAP7_75t_R \sink[3]$_DFF_P_  (.CLK(clk), .D(wide_y), .QN(sink_q[3]));
+  DFFHQNx1_ASAP7_75t_R \sink[4]$_DFF_P_  (.CLK(clk), .D(wide_y), .QN(sink_q[4]));
+  DFFHQNx1_ASAP7_75t_R \sink[5]$_DFF_P_  (.CLK(clk), .D(wide_y), .QN(sink_q[5]));
+  DFFHQNx1_ASAP7_75t_R \narrow$_DFF_P_  (.CLK(clk), .D(d), .QN(narrow_n));
+  INVx1_ASAP7_75t_R narrow_inv (.A(narrow_n), .Y(q));
+  DFFHQNx1_ASAP7_75t_R \sink[6]$_DFF_P_  (.CLK(clk), .D(q), .QN(sink_q[6]));
+endmodule

@@ -1,0 +1,8 @@
+module top (clk, d, q);
+  input clk;
+  input d;
+  output q;
+  wire n1;
+  INVx1_ASAP7_75t_SL inv0 (.A(d), .Y(n1));
+  DFFHQNx1_ASAP7_75t_R (.CLK(clk), .D(n1), .QN(q));
+endmodule
