@@ -337,7 +337,11 @@ module pue #(
     end
   end
 
-  assign uw_data = LANES == 2 ? {lane_y, pack} : 128'(pack);
+  if (LANES == 2) begin : g_pack_two
+    assign uw_data = {lane_y, pack};
+  end else begin : g_pack_four
+    assign uw_data = pack;
+  end
 
   // BANK CROSSBAR AND SRAMS
   logic [BANKS-1:0]     bank_ce;
