@@ -2,7 +2,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -ec
 
 TOP := pue
-LANES ?= 2
+LANES ?= 4
 THREADS ?= 4
 
 BUILD := build/$(TOP)

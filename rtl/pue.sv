@@ -1,6 +1,6 @@
 // Precoder update engine: rank-1 downdates of stored precoders for idle lines.
 module pue #(
-  parameter int LANES = 2
+  parameter int LANES = 4
 ) (
   input  logic         clk,
   input  logic         rst_n,

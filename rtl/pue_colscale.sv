@@ -1,6 +1,6 @@
 // Column scaler: column capture, pivot, scaled-column sets and lane operand select.
 module pue_colscale #(
-  parameter int LANES = 2
+  parameter int LANES = 4
 ) (
   input  logic                   clk,
   input  logic                   reset,

@@ -1,6 +1,6 @@
 // Sequencer: request decode, bank roles, tone slots and SRAM addresses.
 module pue_seq #(
-  parameter int LANES = 2
+  parameter int LANES = 4
 ) (
   input  logic        clk,
   input  logic        reset,
