@@ -54,3 +54,12 @@ programs at four lanes were checked by the schedule model and by a scratch integ
 lane counts before this run.
 
 Not run: clock tree, routing, hold timing, the fast corner, DRC.
+
+Picture
+-------
+
+.. image:: r02_place.png
+
+SRAMs in blue, lanes red, column scaler orange, pivot unit olive, crossbar green, sequencer purple,
+pass-through cyan, streams brown, register port pink; other cells grey (the flat netlist keeps unit
+names on flops only). Made by ``make picture`` from the placed DEF.
