@@ -48,7 +48,7 @@ endef
 
 STAGE_INPUTS := flow/settings.tcl $(SDC) tools/tools.mk
 
-.PHONY: picture all synth floorplan scan pdn global_place stitch place early equivalence check-floorplan check-floorplan-test tool-versions clean FORCE
+.PHONY: ci picture all synth floorplan scan pdn global_place stitch place early equivalence check-floorplan check-floorplan-test tool-versions clean FORCE
 .DELETE_ON_ERROR:
 
 all: place check-floorplan
@@ -146,6 +146,10 @@ equivalence: $(BUILD)/place.def
 
 tool-versions:
 	@$(TOOL_VERSIONS)
+
+# CONTINUOUS INTEGRATION
+ci:
+	scripts/ci.sh
 
 # PICTURE
 picture: $(BUILD)/place.def
