@@ -1,0 +1,2 @@
+# SIMULATION
+SIM_RUN := tools/simulate.sh
