@@ -7,7 +7,7 @@ leave on a 128-bit output stream. Requests arrive through a register port on its
 528-bit coefficient bus crosses the block in two register stages and is otherwise independent of it.
 
 The parameter ``LANES`` (2 or 4) sets the number of update lanes. We build the block with
-``LANES = 2``. Every figure below that depends on it is given for both values.
+``LANES = 4``. Every figure below that depends on it is given for both values.
 
 The reference model (``model/pue_model.py``) implements the arithmetic and the storage order of this
 document. Results are checked bit for bit against it.
@@ -16,7 +16,10 @@ document. Results are checked bit for bit against it.
 Ports
 -----
 
-Every output comes straight from a flop, and every input goes into a flop before any logic.
+Every input goes into a flop before any logic. Every output comes from a flop, except that
+``s_axis_tready``, ``m_axis_tvalid`` and ``cfg_ack`` are each a flop ANDed with the registered reset
+of their clock, so that they fall from the edge that samples the reset. ``scan_out`` is driven by the
+chains after stitching.
 
 .. list-table::
    :header-rows: 1

@@ -15,8 +15,8 @@ stream format and the register map are in the Interface document, sections Arith
 Registers.
 
 The block is flat, in ASAP7, with one instance on the chip. It runs at 1.0 GHz and holds its data in
-six 256 x 128 single-port SRAMs. The lane count ``LANES`` is a parameter, 2 or 4, and we build with
-two.
+six 256 x 128 single-port SRAMs. The lane count ``LANES`` is a parameter, 2 or 4. We build with four,
+chosen on the placed cell counts of the trial runs (see Lane count below).
 
 
 Targets
@@ -592,23 +592,54 @@ counts, and its record in ``runs/`` replaces them.
      - **45,000 to 48,000**
      - **56,000 to 59,000**
 
-The specification asks for about 50,000 placed cells. The estimate puts two lanes 2,000 to 5,000
-below it and four lanes 6,000 to 9,000 above, so we build with two lanes. Both lane counts must
-meet 272 / ``LANES``, which the schedule model checks, and the choice is confirmed on the placed
-count measured in the trial run.
+The specification asks for about 50,000 placed cells. The estimate put two lanes 2,000 to 5,000
+below it and four lanes 6,000 to 9,000 above, which pointed to two lanes. Both lane counts meet
+272 / ``LANES``, which the schedule model checks, so the choice rests on the placed count measured in
+the trial runs.
+
+Lane count
+~~~~~~~~~~
+
+The trial runs (``runs/``, r01 and r02) measured the counts below. Cells are placed standard cells
+without taps, before the clock tree and hold repair.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Run
+     - Synthesized cells
+     - Placed cells
+     - Standard-cell area (um2)
+   * - r01, two lanes
+     - 34,294
+     - 37,756
+     - 4,966 synthesized, 5,723 placed
+   * - r02, four lanes
+     - 40,032
+     - 44,829
+     - 5,839 synthesized, 6,747 placed
+
+Synthesis came in below the estimate for the lanes (about 2,870 cells a lane, not 4,800), so two lanes
+place 12,244 cells under 50,000 and four lanes 5,171 under it. From r01 alone, the lane's own count
+(5,738 synthesized cells for two more lanes, 1.10 placed cells a synthesized cell) predicted 44,100 at
+four lanes, and r02 measured 44,829. We build with four lanes. The clock tree and hold repair add
+cells to both counts alike.
 
 Outline and utilization
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-At two lanes we expect about 5,600 flops. At 0.36 um2 a scan flop and 0.10 um2 a gate, the
-synthesized standard-cell area is about 5,600 x 0.36 + 30,100 x 0.10 = 5,030 um2 (estimate). The
-synthesized area itself is measured in the trial run (see ``runs/``).
+At two lanes we expected about 5,600 flops. At 0.36 um2 a scan flop and 0.10 um2 a gate, the
+synthesized standard-cell area is about 5,600 x 0.36 + 30,100 x 0.10 = 5,030 um2 (estimate). The trial
+runs measured 4,966 um2 at two lanes and 5,839 um2 at four.
 
 The six SRAMs take 6 x 16.72 x 84 = 8,427 um2. The core area at 53% utilization is
 
 ``A_core = (A_cells + 8,427 um2) / 0.53``
 
-which gives 25,390 um2 for the estimate, or 201 x 126 um at 1.6:1. The regions above need
+which gives 25,390 um2 for the estimate, or 201 x 126 um at 1.6:1. With the measured four-lane area
+(5,839 um2 of cells, 14,266 um2 with the SRAMs at their footprint) the flow computes a core of
+207.7 x 129.6 um and a die of 209.8 x 131.8 um (run r02). The regions above need
 15 + 136.3 + 40 + 12 = 203 um of width and 84 + 44 = 128 um of height, so we take 205 x 128 um
 (26,240 um2, 1.60:1). This outline is at 51% with the estimated cells and reaches 53% at 5,480 um2 of
 cells. At RTL freeze the outline is set from the synthesized area measured in the trial run by the
@@ -665,7 +696,7 @@ Hazards
 Runs
 ----
 
-The schedule model (``tests/model/test_schedule.py``) passes at both lane counts. No bench run of the
-whole block and no trial run through placement and global route has been recorded yet. The Design
-review document lists which test or run covers each known fault. Every figure marked as an estimate
-above stays one until the trial run's record in ``runs/`` replaces it.
+The schedule model (``tests/model/test_schedule.py``) passes at both lane counts. The trial runs r01
+(two lanes) and r02 (four lanes) reached placement with setup met at SS before the clock tree; their
+records are in ``runs/``. The Design review document lists which test or run covers each known fault.
+Figures marked as estimates above stay estimates.
