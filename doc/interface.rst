@@ -540,6 +540,12 @@ restart at beat 0 of the next request. Otherwise the streams resume out of step 
 A host that still holds ``cfg_req`` high when the register port reset ends has its access captured
 again and performed a second time.
 
+The rule that an access interrupted by a register port reset cannot complete the next one rests on
+the core clock being several times faster than ``cfg_clk``: the core's acknowledge of the interrupted
+access must rise and fall within the two ``cfg_clk`` cycles in which the port does not capture. At the
+specified 1.0 GHz and 200 MHz it does, and the register port's unit bench checks it there. With a much
+slower core clock an interrupted access could complete the next one unexecuted.
+
 
 Where requests meet
 -------------------
