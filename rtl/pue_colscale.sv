@@ -207,7 +207,8 @@ module pue_colscale #(
 
   always_ff @(posedge clk) begin
     operand_pair <= pair;
-    operand <= raw[pair[2:1]][2*pair[0] +: 2];
+    operand[0] <= raw[pair[2:1]][{pair[0], 1'b0}];
+    operand[1] <= raw[pair[2:1]][{pair[0], 1'b1}];
   end
 
   // PARTIAL PRODUCT SUMS
@@ -288,8 +289,10 @@ module pue_colscale #(
   end
 
   always_ff @(posedge clk) begin
-    if (product_valid) begin
-      set_value[column_set][2*product_pair +: 2] <= scaled;
+    for (int entry = 0; entry < 16; entry++) begin
+      if (product_valid && entry / 2 == int'(product_pair)) begin
+        set_value[column_set][entry] <= scaled[entry % 2];
+      end
     end
     if (product_valid && product_pair == 3'd7) begin
       set_k[column_set] <= column_k;
