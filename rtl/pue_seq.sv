@@ -788,7 +788,8 @@ module pue_seq #(
 
   assert property (@(posedge clk) disable iff (reset) uw_valid == read_history[UPDATE_LATENCY]);
 
-  // a started slot runs its full length
-  assert property (@(posedge clk) disable iff (reset) (slot_active && slot_cycle != 8'(SLOT - 1)) |=> (slot_active && slot_cycle == $past(slot_cycle) + 8'd1));
+  // a started slot runs its full length; the antecedent samples reset too, because a one-cycle reset
+  // has already fallen when the attempt that it cut short is evaluated
+  assert property (@(posedge clk) disable iff (reset) (!reset && slot_active && slot_cycle != 8'(SLOT - 1)) |=> (slot_active && slot_cycle == $past(slot_cycle) + 8'd1));
 
 endmodule
