@@ -1,8 +1,10 @@
 #!/usr/bin/env python3
+import filecmp
 import math
 import random
 import shutil
 import sys
+import tempfile
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
@@ -280,10 +282,10 @@ class Run:
             self.finish(record)
         return record
 
-    def write(self):
+    def write(self, cases=CASES):
         if len(self.records) > MAX_REQUESTS or max(len(self.inputs), len(self.outputs)) > MAX_BEATS:
             raise ValueError(f"{self.name}: more requests or beats than the testbench holds")
-        folder = CASES / self.name
+        folder = cases / self.name
         if folder.exists():
             shutil.rmtree(folder)
         folder.mkdir(parents=True)
@@ -497,11 +499,29 @@ RUNS = [workload, random_orders, finished, held, reuse, backpressure, reset_core
 
 
 def main():
+    check = "--check" in sys.argv[1:]
+    cases = Path(tempfile.mkdtemp()) if check else CASES
     for build in RUNS:
         run = build()
-        run.write()
+        run.write(cases)
         print(f"{run.name}: {len(run.records)} requests, {len(run.inputs) // 256} input and "
               f"{len(run.outputs) // 256} result batches")
+    if check:
+        # the committed cases must be what the generator writes now
+        names = {folder.name for folder in cases.iterdir()}
+        names |= {folder.name for folder in CASES.iterdir() if folder.is_dir() and folder.name != "checks"}
+        differ = []
+        for name in sorted(names):
+            for file in ("requests.hex", "input.hex", "output.hex"):
+                fresh = cases / name / file
+                committed = CASES / name / file
+                if not (fresh.exists() and committed.exists() and filecmp.cmp(fresh, committed, shallow=False)):
+                    differ.append(f"{name}/{file}")
+        shutil.rmtree(cases)
+        if differ:
+            print("out of date:", " ".join(differ))
+            sys.exit(1)
+        print("tests/cases is up to date")
 
 
 if __name__ == "__main__":
