@@ -4,14 +4,14 @@ Design review
 Each row below is a case in which the design, as first planned, fails. It gives the failing case, its
 severity, the change that removes it (or the reason why none is needed), and the test or run that
 shows it removed. Rows DR-1 to DR-12 were found in the review of the plan before design work. Rows
-DR-13 to DR-16 came up while the micro-architecture was fixed and were reviewed the same way.
+DR-13 to DR-16 came from a second review of the plan against the specification.
 
 A fault is serious when it gives wrong results, loses data or misses a target of the specification.
 It is minor when it costs margin or decides a parameter.
 
-The last column says whether the covering test or run has been made. The schedule model passes at
-both lane counts. No bench run and no trial run has been recorded yet, so rows that rest on them read
-planned. A row becomes covered when its test passes or its run record is in ``runs/``.
+The last column says whether the covering test or run has been made. A row is covered when its test
+passes or its run record is in ``runs/``. The bench runs named here pass at four lanes, the built
+lane count; the latency check also runs the whole block at two lanes on a three-batch workload.
 
 .. list-table::
    :header-rows: 1
@@ -33,8 +33,9 @@ planned. A row becomes covered when its test passes or its run record is in ``ru
        read side. A read bank then carries 240 update reads, 12 column reads and 4 trailing writes a
        downdate.
      - ``tests/model/test_schedule.py`` at two and four lanes across downdate and batch boundaries.
-       Bench ``test=workload`` at two lanes (tone slot). Bench ``test=workload`` at four lanes.
-     - Model covered, bench planned
+       Bench ``test=workload`` at four lanes (tone slot 68 cycles, checked against 272/LANES). The
+       latency check's workload at two lanes.
+     - Covered
    * - DR-2
      - At two lanes, update reads and their writes 8 cycles later both fall on even cycles. Writes
        that crossed a downdate boundary would meet the next downdate's reads on the same bank, four
@@ -42,7 +43,7 @@ planned. A row becomes covered when its test passes or its run record is in ``ru
      - Minor
      - The two-lane slot ends its update reads at cycle 118 and its writes at cycle 126, inside the
        136-cycle slot, so no write crosses a slot boundary.
-     - ``tests/model/test_schedule.py`` at two lanes.
+     - ``tests/model/test_schedule.py`` at two lanes. The latency check's workload at two lanes.
      - Covered
    * - DR-3
      - At four lanes the last word of a tone is read at slot cycle 67 and reaches operand select at
@@ -52,8 +53,9 @@ planned. A row becomes covered when its test passes or its run record is in ``ru
      - Two scaled-column sets, chosen by tone parity. Each update read carries its set, word,
        first-word flag and last flag down the pipeline, so every word uses its own tone's set
        whatever the slot boundary.
-     - Bench ``test=random`` with a different line in each downdate, at two and four lanes.
-     - Planned
+     - Bench ``test=random`` with a different line in each downdate at four lanes. At two lanes, the
+       latency check's workload with lines 0, 15 and 6.
+     - Covered
    * - DR-4
      - The platform's simulation model of ``fakeram_256x128`` ORs each write into the old word, so
        every downdate over a used bank is wrong in our own simulations.
@@ -61,14 +63,14 @@ planned. A row becomes covered when its test passes or its run record is in ``ru
      - Every simulation uses the project's plain-write model of the macro, in which a write replaces
        the word.
      - ``tests/unit/fakeram_model_tb.sv`` (write over a non-zero word). Every bench run.
-     - Planned
+     - Covered
    * - DR-5
      - At a downdate boundary a column read from one bank and an update read from another fall in
        the same cycle, with one read-data register between them.
      - Minor
      - The column scaler has its own six-way read mux and register.
      - ``tests/model/test_schedule.py``. Bench ``test=workload`` and ``test=random`` at four lanes.
-     - Model covered, bench planned
+     - Covered
    * - DR-6
      - Core reset alone during a register read. The core raises its acknowledge, the reset clears it
        two cycles later, and the port may return 0. After the reset the core repeats the read and
@@ -80,7 +82,7 @@ planned. A row becomes covered when its test passes or its run record is in ``ru
        once, and one that arrives during it waits until it ends.
      - Bench ``test=reset_core``, with the reset at every phase of a register access and an access in
        the first cycle after the reset.
-     - Planned
+     - Covered
    * - DR-7
      - A request with SOURCE = finished names batch 20 after its bank was reused for batch 22. The
        engine downdates batch 22 and returns it as batch 20 without an error. The same happens with a
@@ -91,8 +93,8 @@ planned. A row becomes covered when its test passes or its run record is in ``ru
        are then locked against the loader. Otherwise it is refused with code 3, as is a count above
        two.
      - Bench ``test=finished``: a held batch, an overwritten batch, a count of three, and a request
-       after a core reset.
-     - Planned
+       after a core reset. Bench ``test=held`` and ``test=reuse``.
+     - Covered
    * - DR-8
      - A core reset sampled at one edge acts at the next, but the registered ``s_axis_tready`` is
        still 1 in the cycle between, so a beat (possibly the last of a batch) completes and is lost.
@@ -100,19 +102,21 @@ planned. A row becomes covered when its test passes or its run record is in ``ru
      - Serious
      - ``s_axis_tready`` and ``m_axis_tvalid`` are gated at the port with the registered reset, so
        the first edge that samples ``rst_n`` low blocks the handshake in the next cycle.
-     - Bench ``test=reset_core`` on the first, a middle and the last beat, with an assertion that no
-       handshake completes during the reset.
-     - Planned
+     - Bench ``test=reset_core`` on the first, a middle and the last beat, with an assertion in every
+       run that no handshake completes during the reset.
+     - Covered
    * - DR-9
      - At four lanes the lanes under the middle SRAM pair get 1,800 to 2,200 um2 for 1,900 to 2,500
        um2 of cells. The south band reaches 62 to 73% after growth while 3,500 um2 east of the SRAM
        row stays empty.
      - Serious at four lanes
-     - The pivot unit and column scaler are placed east of the SRAM row, and the lane region is sized
-       from the chosen lane count.
-     - Trial placement run record in ``runs/``: density map, region utilization from the floorplan
-       check, placed timing.
-     - Planned
+     - The region east of the SRAM row is open to the pivot unit and column scaler, and the outline
+       is sized from the synthesized area at the chosen lane count. The placer is not fenced: at four
+       lanes it puts the column scaler and pivot unit partly east of the row and partly in the south
+       band, with setup met.
+     - Trial placement r02 in ``runs/`` (picture, utilization 0.569, setup WNS +20 ps before the
+       clock tree).
+     - Covered
    * - DR-10
      - The growth allowance of 10 to 20% leaves out the SRAM input hold buffers (about 4,100), port
        buffers (about 1,430), scan hold buffers (about 1,500) and the clock tree. Placed counts move by
@@ -120,16 +124,17 @@ planned. A row becomes covered when its test passes or its run record is in ``ru
      - Minor (decides the lane count)
      - The cell estimate counts these classes. The lane count is chosen on the placed count measured
        in the trial run.
-     - Trial run record in ``runs/`` with cell counts by class.
-     - Planned
+     - Trial runs r01 and r02 in ``runs/`` with cell counts by class; four lanes chosen.
+     - Covered
    * - DR-11
      - The pass-through can cross the SRAM row only on M6, because M5 and M7 are vertical. It needs
        528 of about 980 usable tracks, with power via stacks and any stream bus competing for them.
      - Minor
      - M6 is the crossing layer. The strap pitch keeps 528 tracks and a margin free over the row,
        and the stream buses stay in the south band.
-     - Global route of the trial run, record in ``runs/``: M6 usage and overflow over the SRAM row.
-     - Planned
+     - Global route of trial run r02: no overflow, M6 at 36% of its capacity, 341 to 843 signal nets
+       and 84 strap tracks of the 1,312 M6 tracks over each SRAM.
+     - Covered
    * - DR-12
      - If the ``cfg_req`` pin fed the core's synchronizer, the core could see a request about 4 ns
        after the ``cfg_clk`` edge, before the fields are captured at 5 ns.
@@ -138,7 +143,7 @@ planned. A row becomes covered when its test passes or its run record is in ``ru
        synchronized.
      - Sign-off clock-domain crossing check (qualified data). Bench ``test=reset_cfg`` and the
        register accesses of every bench run.
-     - Planned
+     - Bench covered; the crossing check runs with the whole sign-off
    * - DR-13
      - A request with SOURCE = finished could overwrite a result that is still being written back.
      - Serious
@@ -148,15 +153,15 @@ planned. A row becomes covered when its test passes or its run record is in ``ru
      - Bench ``test=errors`` (requests while busy, a finished request among them),
        ``test=finished``, and ``test=backpressure`` (a finished request after a held-off
        write-back).
-     - Planned
+     - Covered
    * - DR-14
      - Two finished banks could hold the same batch tag, and a finished request could then start from
        the older result.
      - Serious
      - When a result is finished, every other entry with the same batch tag loses its valid bit.
      - Bench ``test=finished``: one batch streamed twice with different lines, then continued from
-       the finished result.
-     - Planned
+       the finished result. Bench ``test=held``.
+     - Covered
    * - DR-15
      - After a core reset in the middle of a batch, the block and the coefficient memory could resume
        the streams out of step.
@@ -166,13 +171,13 @@ planned. A row becomes covered when its test passes or its run record is in ``ru
        its partial batch.
      - Bench ``test=reset_core``, with the reset in the middle of a batch on the input and on the
        output stream.
-     - Planned
+     - Covered
    * - DR-16
      - At two lanes the element update would take 9 cycles against the specification's limit of 8 if
        both halves of a word waited for a pack register.
      - Serious
      - At two lanes the second half's result register feeds the bank input register directly, beside
        the first half held in the pack register, so the write falls at E8.
-     - Assertion in the RTL that every update write follows its read by exactly 8 cycles, checked in
-       every bench run at two lanes. The project's element-update latency check.
-     - Planned
+     - Assertion in the RTL that every update write follows its read by exactly 8 cycles. The latency
+       check ``tests/latency/run.sh`` measures 8 cycles at the SRAM pins at two and four lanes.
+     - Covered
