@@ -693,6 +693,30 @@ Hazards
   cloned per lane, and every cloned register is listed with its fanout before and after.
 
 
+Verification
+------------
+
+The top-level testbench (``tb/pue_tb.sv``) is written from the specification and the Interface
+document and checks every result beat against the cases that the reference model generates
+(``tests/gen_cases.py``). Its nine runs are the sustained workload, random line orders with saturation
+and small pivots, further idling from held results, bank reuse, backpressure, each reset alone at every
+phase, and register and request errors. Unit benches check each arithmetic unit bit for bit against the
+model and each port unit at full rate, under backpressure and through resets. Own checks cover what
+sign-off does not measure: the pivot chain and element update latency at the SRAM pins
+(``tests/latency``), the SLVT share and the fanout of the operand registers (``scripts/``), the scan
+shift through every chain and a four-state simulation after reset (``tests/scan``, ``tests/xprop``).
+
+Sign-off's mutant analysis passes both bars. Three mutants survive, and no test at the ports can catch
+them:
+
+- The allocator's choice among finished, written-back banks (``!reuse_found`` inverted) changes which
+  old result is given up first. The interface promises only the two most recently finished results
+  and leaves older ones open. The bench's reuse run fills all six banks with short requests and finds
+  no case where either choice gives up one of the two most recent results.
+- ``col_first`` inverted in the sequencer, and the column scaler loading the column's ``k`` and set on
+  every word instead of the first: the four words of a column carry the same ``k`` and set, so both
+  load the same values.
+
 Runs
 ----
 
