@@ -166,8 +166,9 @@ set level 0
 while {[llength [$scan_enable getITerms]] > $scan_enable_fanout} {
   set count 0
   foreach group [split_by_place [$scan_enable getITerms] $scan_enable_fanout] {
+    # buffer and net take different names, or the written netlist has a cell and a wire of one name
     set name scan_enable_${level}_$count
-    set buffer [odb::dbInst_create $block $buffer_master $name]
+    set buffer [odb::dbInst_create $block $buffer_master ${name}_buffer]
     set net [odb::dbNet_create $block $name]
     [$buffer findITerm A] connect $scan_enable
     [$buffer findITerm Y] connect $net
