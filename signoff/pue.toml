@@ -23,3 +23,19 @@ sdc = "constraints/pue.sdc"
 [[mode]]
 name = "shift"
 sdc = "constraints/pue_shift.sdc"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.request", "u_regs.core_ack", "u_seq.busy", "u_seq.done", "u_seq.small_seen"]
+reason = "The register port's request and acknowledge levels and the three status flags, each through a two-flop synchronizer of its own"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.request_we", "u_regs.request_addr", "u_regs.request_wdata"]
+reason = "The captured fields stay unchanged while the request flop is high; the core uses them only after its synchronizer has passed the request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.read_data"]
+to = ["u_regs.cfg_rdata"]
+reason = "The core holds its read data while its acknowledge is high; cfg_rdata loads it only when the synchronized acknowledge rises"
