@@ -16,6 +16,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "The scan chains are stitched in the layout flow, so the RTL leaves scan_in unread and ties scan_out to 0."
 
+[power]
+workload = "test=workload"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
+
 [[mode]]
 name = "func"
 sdc = "constraints/pue.sdc"
