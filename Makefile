@@ -8,6 +8,7 @@ THREADS ?= 4
 BUILD := build/$(TOP)
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 SDC ?= constraints/pue.sdc
+SHIFT_SDC ?= constraints/pue_shift.sdc
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 
 ifneq ($(filter-out 1 2 3 4 5 6 7 8,$(THREADS)),)
@@ -17,19 +18,26 @@ endif
 include tools/tools.mk
 
 # LIBRARIES
-# Slow corner only: synthesis and placement repair time setup at SS.
+# Synthesis and placement repair time setup at SS. The clock tree and routing stages repair at SS and FF
+# together, and each view is written with one corner alone. The SRAM has one view for every corner.
 VTS := LVT RVT SLVT
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
-LIB_GROUPS = AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz \
-             SEQ_$(vt)_SS_nldm_220123.lib SIMPLE_$(vt)_SS_nldm_211120.lib.gz
-LIB_FILES := $(foreach vt,$(VTS),$(addprefix $(LIB_DIR)/asap7sc7p5t_,$(LIB_GROUPS))) $(LIB_DIR)/fakeram_256x128.lib
+LIB_GROUPS = AO_$(vt)_$(corner)_nldm_211120.lib.gz INVBUF_$(vt)_$(corner)_nldm_220122.lib.gz \
+             OA_$(vt)_$(corner)_nldm_211120.lib.gz SEQ_$(vt)_$(corner)_nldm_220123.lib \
+             SIMPLE_$(vt)_$(corner)_nldm_211120.lib.gz
+corner_libs = $(foreach corner,$(1),$(foreach vt,$(VTS),$(addprefix $(LIB_DIR)/asap7sc7p5t_,$(LIB_GROUPS)))) \
+              $(LIB_DIR)/fakeram_256x128.lib
+LIB_FILES := $(call corner_libs,SS)
+LIB_FILES_FAST := $(call corner_libs,FF)
+LIB_FILES_TYPICAL := $(call corner_libs,TT)
 LEF_FILES := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
              $(foreach vt,$(VTS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt:VT=)_1x_220121a.lef) \
              $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 
-export TOP LANES THREADS PLATFORM_DIR LIB_FILES LEF_FILES
+export TOP LANES THREADS PLATFORM_DIR LIB_FILES LIB_FILES_FAST LIB_FILES_TYPICAL LEF_FILES
 export BUILD_DIR := $(BUILD)
 export SDC_FILE := $(SDC)
+export SHIFT_SDC_FILE := $(SHIFT_SDC)
 export SDC_HELPER_DIR := /opt/signoff
 
 # CONTENT STAMPS
@@ -125,6 +133,76 @@ $(BUILD)/place.def: $(BUILD)/place.key
 	head -2 $(BUILD)/place.rpt
 	cat $(BUILD)/place_cells.rpt
 
+# CLOCK TREE
+# From the clock tree on, each stage repairs both modes at SS and FF.
+LAYOUT_INPUTS := $(STAGE_INPUTS) $(SHIFT_SDC)
+
+.PHONY: cts route global-route finish gds views clock-report clock-report-test picture-routed signoff
+
+cts: $(BUILD)/cts.odb
+
+$(BUILD)/cts.key: $(BUILD)/place.def FORCE
+	$(call stamp,$(BUILD)/place.odb flow/cts.tcl $(LAYOUT_INPUTS),$(LIB_FILES_FAST))
+
+$(BUILD)/cts.odb: $(BUILD)/cts.key
+	$(call layout_stage,cts)
+	cat $(BUILD)/cts.rpt
+
+# ROUTING
+route: $(BUILD)/route.odb
+
+$(BUILD)/route.key: $(BUILD)/cts.odb FORCE
+	$(call stamp,$< flow/route.tcl $(LAYOUT_INPUTS),$(LIB_FILES_FAST))
+
+$(BUILD)/route.odb: $(BUILD)/route.key
+	$(call layout_stage,route)
+	cat $(BUILD)/route.rpt
+
+# The route stage as far as repair at global route, for judging a change before detailed routing.
+global-route: $(BUILD)/cts.odb
+	GLOBAL_ROUTE_ONLY=1 $(PNR) flow/route.tcl > $(BUILD)/global_route.log 2>&1 \
+	  || { tail -20 $(BUILD)/global_route.log; exit 1; }
+	cat $(BUILD)/global_route.rpt
+
+# FILL AND OUTPUTS
+finish: $(BUILD)/final.def
+
+$(BUILD)/finish.key: $(BUILD)/route.odb FORCE
+	$(call stamp,$< flow/finish.tcl $(LAYOUT_INPUTS),$(LIB_FILES_FAST))
+
+$(BUILD)/final.def: $(BUILD)/finish.key
+	$(call layout_stage,finish)
+	cat $(BUILD)/final.rpt $(BUILD)/final_cells.rpt
+
+# The stage writes the database, netlist and constraints beside the DEF.
+$(BUILD)/final.odb $(BUILD)/final.v $(BUILD)/final.sdc: $(BUILD)/final.def ;
+
+# GDS
+gds: $(BUILD)/final.gds
+
+$(BUILD)/gds.key: $(BUILD)/final.def FORCE
+	$(call stamp,$< flow/gds.py,)
+
+$(BUILD)/final.gds: $(BUILD)/gds.key
+	/usr/bin/time -f 'gds %e s' -a -o $(BUILD)/times.txt $(PYTHON_EXE) flow/gds.py $(BUILD)/final.def $@ $(TOP) \
+	  > $(BUILD)/gds.log 2>&1 || { tail -20 $(BUILD)/gds.log; exit 1; }
+	tail -1 $(BUILD)/gds.log
+
+# HAND-OFF VIEWS
+# Each corner's Liberty and SPEF in a session of its own; the typical one also writes the LEF abstract, the
+# netlist and the constraints.
+VIEW_CORNERS := slow typical fast
+VIEW_FILES := $(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/$(TOP)_$(corner).lib)
+
+views: $(VIEW_FILES) $(BUILD)/final.gds
+
+$(BUILD)/views.key: $(BUILD)/final.def FORCE
+	$(call stamp,$(BUILD)/final.odb flow/views.tcl $(STAGE_INPUTS),$(LIB_FILES_TYPICAL) $(LIB_FILES_FAST))
+
+$(BUILD)/views/$(TOP)_%.lib: $(BUILD)/views.key
+	VIEW_CORNER=$* /usr/bin/time -f 'views $* %e s' -a -o $(BUILD)/times.txt $(PNR) flow/views.tcl \
+	  > $(BUILD)/views_$*.log 2>&1 || { tail -20 $(BUILD)/views_$*.log; exit 1; }
+
 # CHECKS
 early: $(BUILD)/place.def
 	signoff run signoff/$(TOP).toml --early $< --out $(BUILD)/early
@@ -144,6 +222,22 @@ check-floorplan-test: $(BUILD)/place.def
 equivalence: $(BUILD)/place.def
 	RTL_FILES="$(RTL_FILES)" $(EQ_RUN) $(BUILD)/place.odb $(realpath $(BUILD))/equivalence
 
+# CLOCK TREE REPORT
+# Insertion delay and skew of each clock, its SRAM clock pins and its port registers, at SS, TT and FF.
+# CLOCK_DB=build/pue/final.odb reports the routed tree on extracted wires.
+CLOCK_DB ?= $(BUILD)/cts.odb
+
+clock-report: $(CLOCK_DB)
+	CLOCK_DB=$< CLOCK_REPORT=$(BUILD)/clock.rpt $(PNR) scripts/clock_report.tcl > $(BUILD)/clock_report.log 2>&1 \
+	  || { tail -20 $(BUILD)/clock_report.log; exit 1; }
+	cat $(BUILD)/clock.rpt
+
+# The report must fail on the placed database, which has no tree, and on a clock that does not exist.
+clock-report-test: $(BUILD)/cts.odb
+	CLOCK_DB=$< CLOCK_TEST=$(BUILD)/place.odb $(PNR) scripts/clock_report.tcl > $(BUILD)/clock_report_test.log 2>&1 \
+	  || { tail -20 $(BUILD)/clock_report_test.log; exit 1; }
+	grep -E '^(FAIL|self test)' $(BUILD)/clock_report_test.log
+
 tool-versions:
 	@$(TOOL_VERSIONS)
 
@@ -155,7 +249,59 @@ ci:
 picture: $(BUILD)/place.def
 	$(PYTHON_EXE) scripts/layout_picture.py $< $(BUILD)/place.png 800
 
+picture-routed: $(BUILD)/final.def
+	$(PYTHON_EXE) scripts/layout_picture.py $< $(BUILD)/final.png 800
+
+# SIGN-OFF
+# Brings every stage up to date through the GDS and the views, then runs the sign-off command and the
+# project's own checks, on the routed design where they take one. Every check runs; the target fails at the
+# end if any of them failed.
+SIGNOFF_FAILED := $(BUILD)/signoff_failed.txt
+
+signoff: $(BUILD)/final.gds views
+	rm -f $(SIGNOFF_FAILED)
+	signoff run signoff/$(TOP).toml --out build/signoff/$(TOP) || echo sign-off >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory check-floorplan check-floorplan-test || echo floorplan >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory clock-report clock-report-test || echo clock-report >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory scan-shift xprop GATE_NETLIST=$(BUILD)/final.v || echo simulation >> $(SIGNOFF_FAILED)
+	python3 scripts/check_slvt.py $(BUILD)/final.def || echo slvt >> $(SIGNOFF_FAILED)
+	python3 scripts/check_fanout.py --before $(BUILD)/synth.v --after $(BUILD)/final.def || echo fanout >> $(SIGNOFF_FAILED)
+	tests/latency/run.sh $(BUILD)/latency || echo latency >> $(SIGNOFF_FAILED)
+	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: failed: $$(tr '\n' ' ' < $(SIGNOFF_FAILED))"; exit 1; fi
+	@echo "signoff: the sign-off command and every own check passed"
+
 clean:
 	rm -rf $(BUILD)
 
 FORCE:
+
+# SCAN SHIFT AND FOUR-STATE CHECKS
+# Both run on the placed netlist unless given another, such as GATE_NETLIST=build/pue/final.v after routing.
+# XPROP_NETLIST= leaves the four-state check on the RTL alone.
+GATE_NETLIST ?= $(BUILD)/place.v
+SCAN_CHAINS ?= $(BUILD)/scan_chains.rpt
+XPROP_NETLIST ?= $(GATE_NETLIST)
+
+include tools/sim.mk
+CHECK_ENV := SIM_RUN=$(SIM_RUN)
+
+.PHONY: scan-shift scan-shift-test xprop xprop-test
+
+$(BUILD)/place.v: $(BUILD)/place.def
+	NETLIST_DATABASE=$(BUILD)/place.odb NETLIST_FILE=$@ $(PNR) tests/scan/write_netlist.tcl \
+	  > $(BUILD)/place_netlist.log 2>&1 || { tail -20 $(BUILD)/place_netlist.log; exit 1; }
+
+scan-shift: $(GATE_NETLIST)
+	$(CHECK_ENV) python3 tests/scan/run.py $< --chains $(SCAN_CHAINS) --build $(BUILD)/scan_shift
+
+# The check must fail on a copy of the netlist in which one chain skips a flop.
+scan-shift-test: $(GATE_NETLIST)
+	$(CHECK_ENV) python3 tests/scan/run.py $< --chains $(SCAN_CHAINS) --build $(BUILD)/scan_shift --self-test
+
+xprop: $(XPROP_NETLIST)
+	$(CHECK_ENV) python3 tests/xprop/run.py $(if $(XPROP_NETLIST),--netlist $(XPROP_NETLIST)) --lanes $(LANES) \
+	  --build $(BUILD)/xprop
+
+# The check must fail on a copy of the RTL whose m_axis_tvalid flop has no reset.
+xprop-test:
+	$(CHECK_ENV) python3 tests/xprop/run.py --self-test --lanes $(LANES) --build $(BUILD)/xprop

@@ -44,3 +44,39 @@ area is the standard-cell area without the SRAMs. Each run has a record of its o
      - 44,829
      - 6,747
      - 0.569
+   * - :doc:`r03_clock_tree`
+     - 3739737, flow uncommitted
+     - 4
+     - clock tree
+     - +27.7
+     - 0
+     - +10.0
+     - not routed
+     - not run
+     - 51,574
+     - 7,252
+     - 0.583
+   * - :doc:`r04_route`
+     - 3739737, flow uncommitted
+     - 4
+     - GDS
+     - +40.4
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - 53,193
+     - 7,444
+     - 0.591
+   * - :doc:`r05_electrical`
+     - 3739737, flow uncommitted
+     - 4
+     - GDS, views
+     - +22.1
+     - 0
+     - +10.7
+     - 0
+     - 0
+     - 53,227
+     - 7,436
+     - 0.590
