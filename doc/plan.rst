@@ -652,6 +652,34 @@ north-east region, well above the block's 53%. The part of the south band below 
 50%. The lanes, sequencer and crossbar fill about a quarter of the rest of the south band at two
 lanes. The trial placement measures the utilization of each region.
 
+RTL freeze and frozen outline
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL is frozen at commit 34a4ea3. The last changes before it came from the runs: the column scaler's
+set write was rewritten with whole-entry indexes after the mutant analysis showed that Yosys read the
+part-select on the packed sets differently, and an assertion of the sequencer was corrected after the
+four-state bench showed it firing across a one-cycle reset. Later RTL changes need a reason from a
+report, a review or a failing test.
+
+The outline was derived once from the frozen RTL's synthesized area, 14,362.9 um2 of standard cells and
+SRAM footprints, by the rule above at 53% and 1.6:1, and is fixed in ``flow/floorplan.tcl``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outline
+     - Width (um)
+     - Height (um)
+     - Area (um2)
+   * - Die
+     - 210.384
+     - 132.300
+     - 27,833.8
+   * - Core
+     - 208.224
+     - 130.140
+     - 27,098.3
+
 Pipeline depths
 ~~~~~~~~~~~~~~~
 

@@ -30,8 +30,14 @@ set site [[[ord::get_db] findMaster TAPCELL_ASAP7_75t_R] getSite]
 set row_height [expr {double([$site getHeight]) / $dbu}]
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set core_area [expr {$cell_area / $core_utilization}]
-set core_height [expr {$row_height * round(sqrt($core_area / $core_aspect) / $row_height)}]
-set core_width [expr {$site_width * round($core_area / $core_height / $site_width)}]
+set derived_height [expr {$row_height * round(sqrt($core_area / $core_aspect) / $row_height)}]
+set derived_width [expr {$site_width * round($core_area / $derived_height / $site_width)}]
+
+# FROZEN OUTLINE
+# Set at RTL freeze from the frozen RTL's synthesized area by the rule above. The outline does not follow the
+# netlist after that; the report gives the derived size beside it.
+set core_width 208.224
+set core_height 130.140
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 
@@ -116,6 +122,7 @@ place_pins_by_edge
 set report [open $::env(BUILD_DIR)/floorplan.rpt w]
 puts $report [format "die %.3f x %.3f um, core %.3f x %.3f um" $die_width $die_height $core_width $core_height]
 puts $report [format "cell area %.1f um2, starting utilization %.3f" $cell_area [expr {$cell_area / ($core_width * $core_height)}]]
+puts $report [format "core derived from this netlist %.3f x %.3f um" $derived_width $derived_height]
 foreach sram $srams {
   set box [$sram getBBox]
   puts $report [format "%-40s %-3s %9.3f %9.3f" [$sram getName] [$sram getOrient] [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
