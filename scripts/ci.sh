@@ -57,7 +57,7 @@ step "latency" tests/latency/run.sh build/latency
 step "latency self-test" tests/latency/run.sh --self-test build/latency
 
 # SIGN-OFF OF THE FUNCTION
-step "function" signoff run signoff/pue.toml --only lock,design,bench,mutants --out build/signoff/function
+step "function" signoff run signoff/pue.toml --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 # FLOW THROUGH PLACEMENT
 step "placement" make place
@@ -65,6 +65,12 @@ step "floorplan check" make check-floorplan
 step "floorplan self-test" make check-floorplan-test
 step "early" make early
 step "equivalence" make equivalence
+
+# SCAN AND RESET ON THE PLACED NETLIST
+step "scan shift" make scan-shift
+step "scan shift self-test" make scan-shift-test
+step "four-state" make xprop
+step "four-state self-test" make xprop-test
 
 # OWN CHECKS OF TARGETS
 own "slvt" python3 scripts/check_slvt.py build/pue/place.def
