@@ -28,9 +28,11 @@ add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.08
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # SRAM GRID
-# The core's M5 straps cross the SRAMs' M4 supply pins.
+# The core's M5 straps cross the SRAMs' M4 supply pins. The core grid makes no vias inside a macro grid, so
+# this grid joins M5 to M6 over the SRAMs as well.
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells $sram_master -halo [lrepeat 4 $sram_halo]
 add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
 
 pdngen
 check_power_grid -net VDD
