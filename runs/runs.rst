@@ -45,7 +45,7 @@ area is the standard-cell area without the SRAMs. Each run has a record of its o
      - 6,747
      - 0.569
    * - :doc:`r03_clock_tree`
-     - 3739737, flow uncommitted
+     - 3739737, with an earlier flow than b33f33d
      - 4
      - clock tree
      - +27.7
@@ -57,7 +57,7 @@ area is the standard-cell area without the SRAMs. Each run has a record of its o
      - 7,252
      - 0.583
    * - :doc:`r04_route`
-     - 3739737, flow uncommitted
+     - 3739737, with an earlier flow than b33f33d
      - 4
      - GDS
      - +40.4
@@ -69,10 +69,22 @@ area is the standard-cell area without the SRAMs. Each run has a record of its o
      - 7,444
      - 0.591
    * - :doc:`r05_electrical`
-     - 3739737, flow uncommitted
+     - 3739737, flow of b33f33d
      - 4
      - GDS, views
      - +22.1
+     - 0
+     - +10.7
+     - 0
+     - 0
+     - 53,227
+     - 7,436
+     - 0.590
+   * - :doc:`r06_signoff`
+     - e70cca6 (RTL frozen at 34a4ea3)
+     - 4
+     - whole sign-off, FAIL on IR drop only
+     - +32.6
      - 0
      - +10.7
      - 0

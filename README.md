@@ -9,33 +9,42 @@ a register port on its own 200 MHz clock, and a 528-bit pass-through in exactly 
 It is one flat block in ASAP7 at 1.0 GHz. The design is described in `doc/plan.rst`, its ports and
 registers in `doc/interface.rst`, and the review findings in `doc/design_review.rst`.
 
-![Placed trial at four lanes](runs/r02_place.png)
+![Routed block](runs/r06_final.png)
 
-Placed trial at four lanes (run r02): SRAMs blue, lanes red, column scaler orange, pivot unit olive,
-crossbar green, sequencer purple, pass-through cyan, streams brown, register port pink.
+The routed block (run r06): SRAMs blue, lanes red, column scaler orange, pivot unit olive, crossbar
+green, sequencer purple, pass-through cyan, streams brown, register port pink, other cells grey.
 
-**Status: not signed off.** The design has reached placement; clock tree, routing and the whole
-sign-off run are open (see the table and `signoff/pending`).
+**Status: not signed off.** The whole sign-off run on the routed GDS of the frozen RTL (run r06) passes
+27 checks and fails one: static IR drop, 7.2% on VDD and 3.6% on VSS against 3%, at the north ends of
+the SRAM channels. It is listed in `signoff/pending`.
+
+**RTL freeze:** commit 34a4ea3. **Frozen outline:** die 210.384 x 132.300 um (27,833.8 um2), core
+208.224 x 130.140 um (27,098.3 um2), derived from the frozen RTL's synthesized area at 53% and 1.6:1
+(`doc/plan.rst`, RTL freeze and frozen outline).
 
 ## Targets and measured results
 
-| Target | Specification | Measured | Run, commit |
+Figures from run r06 (flow of commit e70cca6, RTL 34a4ea3) unless the row says otherwise.
+
+| Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock | 1.0 GHz at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | setup WNS +20.1 ps, TNS 0, ideal clocks after placement | r02, 440ac33 |
-| Hold | met at SS and FF, 8 ps uncertainty | not timed yet (no clock tree) | |
-| Configuration clock | 200 MHz, asynchronous, 2.0 ns port delays | met after placement (worst cfg_clk slack 2.7 ns) | r02, 440ac33 |
-| Stream and pass-through budgets | 400 ps streams, 450 ps in and 500 ps out pass-through | constrained; judged at sign-off | early sign-off, 440ac33 |
-| Pivot chain | at most 34 cycles | 20 cycles at 2 and 4 lanes | latency check, 603a75d |
-| Element update | at most 8 cycles | 8 cycles at 2 and 4 lanes | latency check, 603a75d |
-| Pass-through | exactly 2 cycles | 2 cycles (unit bench) | unit bench, f07fc2d |
-| Tone slot | 272/LANES cycles | 68 cycles at 4 lanes, 136 at 2 (batch interval 544 and 1088 for two downdates) | scratch integration run, 792ab61 |
-| SLVT share | at most 25% of cells | 8.6% of placed cells | r02, 440ac33 |
-| Fanout after cloning | at most 24 loads on pivot-row, scaled-column and lane-enable registers | at most 7 | r02, 440ac33 |
-| Placed cells | about 50,000 | 44,829 before clock tree and hold repair | r02, 440ac33 |
-| Outline | about 1.6:1, 53% starting utilization | core 207.7 x 129.6 um, 53.0% starting, 56.9% placed | r02, 440ac33 |
-| Static IR drop | at most 3% per rail, 5 mW per SRAM | not run | |
-| Routing | signals on M1 to M7, power on M8 and M9 | not routed yet | |
-| Scan | full scan, 16 chains | 16 chains stitched by location (15 core, 1 cfg_clk) | r02, 440ac33 |
+| Core clock | 1.0 GHz at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | setup slack +32.6 ps, all modes and corners, extracted | sign-off slack, r06 |
+| Hold | met at SS and FF, 8 ps uncertainty | hold slack +10.7 ps, all modes and corners | sign-off slack, r06 |
+| Configuration clock | 200 MHz, asynchronous, 2.0 ns port delays | met; crossings bounded and listed | sign-off slack and crossings, r06 |
+| Port budgets | streams 400 ps, pass-through 450 ps in and 500 ps out | met, port registers within 15.4 ps of the mean clock arrival | sign-off slack and clocks, r06 |
+| Pivot chain | at most 34 cycles | 20 cycles at 2 and 4 lanes | latency check, CI |
+| Element update | at most 8 cycles | 8 cycles at 2 and 4 lanes | latency check, CI |
+| Pass-through | exactly 2 cycles | 2 cycles | bench figure, r06 |
+| Tone slot | 272/LANES cycles | 68 cycles at 4 lanes (68 x 4 = 272) | bench workload figure, r06 |
+| SLVT share | at most 25% of cells | 9.7% of placed cells | routed cell report, r06 |
+| Fanout after cloning | at most 24 loads on pivot-row, scaled-column and lane-enable registers | at most 7, no register cloned | fanout check, CI |
+| Placed cells | about 50,000 | 53,227 (no taps or fill) | routed cell report, r06 |
+| Outline | about 1.6:1, 53% starting utilization | 1.60:1, 53.0% starting, 59.0% routed | floorplan report, r06 |
+| Static IR drop | at most 3% per rail, 5 mW per SRAM | **7.2% VDD, 3.6% VSS: missed** | sign-off ir, r06 |
+| Power | (workload) | 66.5 mW on the sustained workload | sign-off power, r06 |
+| Routing | signals on M1 to M7, power on M8 and M9 | routed clean, 0 router violations; DRC and LVS pass | sign-off routing, drc, lvs, r06 |
+| Scan | full scan, 16 chains | 16 chains (15 core, 1 cfg_clk), all shift correctly on the routed netlist | scan shift simulation, r06 |
+| Function | bit-exact against the reference model | bench, gate-level simulation, coverage (100% lines and branches), mutants pass | sign-off function checks, r06 |
 
 Run records are in `runs/`. Every miss is a row in `signoff/pending`.
 
@@ -46,10 +55,17 @@ The test command, which `.ci/run` calls:
     make ci
 
 It runs the model and schedule tests, the unit benches, the latency check, sign-off's lock, design,
-bench and mutants checks, the flow through placement with the floorplan check, the early sign-off run
-on the placed DEF, the equivalence proof of the placed netlist against the RTL, and the SLVT and
-fanout checks. Other targets: `make synth`, `make place`, `make picture`, `make early`,
-`make equivalence`. `build/` holds every generated file; make it a link to a cache folder if wanted.
+bench, coverage and mutants checks, the flow through placement with the floorplan check, the early
+sign-off run on the placed DEF, the equivalence proof of the placed netlist against the RTL, the scan
+shift and four-state simulations on the placed netlist, and the SLVT and fanout checks, each own check
+with its self-test. It takes about 25 minutes.
+
+`make signoff` rebuilds the block from the RTL to GDS and the hand-off views (`make views`: LEF,
+Liberty for SS, TT and FF, netlist, SPEF, SDC) and runs the whole sign-off and the own checks; it takes
+about 15 minutes to GDS and 26 more for sign-off, in up to 36 GB. Stage targets: `make synth`,
+`make place`, `make cts`, `make route`, `make finish`, `make gds`, `make picture`, `make picture-routed`,
+`make clock-report`, `make early`, `make equivalence`. `build/` holds every generated file; make it a
+link to a cache folder if wanted.
 
 Tools needed: the sign-off command `signoff` (the project's sign-off: only SIGNOFF PASS is signed off),
 the synthesis, layout, simulation and equivalence tools named in `tools/README.rst` with their
@@ -63,7 +79,7 @@ platform files under `$FLOW_HOME`.
 | `rtl/` | SystemVerilog, one module per file; `pue_seed_table.sv` is generated by `model/gen_seed_table.py` |
 | `sim/` | simulation models of the SRAM macro (plain write) and the clock-gate cell |
 | `tb/` | the self-checking top-level testbench |
-| `tests/` | case generator and cases, unit benches, model tests, latency check |
+| `tests/` | case generator and cases, unit benches, model tests, latency check, scan shift and four-state simulations |
 | `model/` | bit-exact reference model and the cycle-level schedule model |
 | `constraints/` | SDC for modes `func` and `shift` |
 | `flow/` | layout scripts, one a stage |
