@@ -143,7 +143,7 @@ lane count; the latency check also runs the whole block at two lanes on a three-
        synchronized.
      - Sign-off clock-domain crossing check (qualified data). Bench ``test=reset_cfg`` and the
        register accesses of every bench run.
-     - Bench covered; the crossing check runs with the whole sign-off
+     - Covered (crossings check of the whole sign-off run r06)
    * - DR-13
      - A request with SOURCE = finished could overwrite a result that is still being written back.
      - Serious

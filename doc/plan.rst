@@ -701,7 +701,9 @@ The SRAMs draw 30 mW at 5 mW each, as the specification sets. Logic and clock ad
 25 mW at TT, so the block draws 45 to 55 mW, which is 64 to 79 mA at 0.7 V. The sustained workload run
 provides the activity for the power analysis.
 
-The IR-drop limit is 3% of 0.7 V, 21 mV on each rail. Taken as one lumped resistance from the M9 pins
+The IR-drop limit is 3% of 0.7 V, 21 mV on each rail. Run r06 measured 66.5 mW on the sustained
+workload and a drop of 50.4 mV on VDD and 24.9 mV on VSS at the north end of the first SRAM channel,
+under 14 mV elsewhere; the limit is missed there, and the cause is open. Taken as one lumped resistance from the M9 pins
 to the worst point, that is about 0.27 ohm per rail at 79 mA. Because the block is flat, the whole 21
 mV is its own.
 
@@ -749,6 +751,7 @@ Runs
 ----
 
 The schedule model (``tests/model/test_schedule.py``) passes at both lane counts. The trial runs r01
-(two lanes) and r02 (four lanes) reached placement with setup met at SS before the clock tree; their
-records are in ``runs/``. The Design review document lists which test or run covers each known fault.
+(two lanes) and r02 (four lanes) reached placement with setup met at SS before the clock tree. Runs
+r03 to r05 built the clock trees, routing and the electrical repairs, and r06 took the frozen RTL to
+GDS and through the whole sign-off, which fails only on static IR drop. The records are in ``runs/``. The Design review document lists which test or run covers each known fault.
 Figures marked as estimates above stay estimates.
