@@ -49,8 +49,15 @@ Everywhere outside the north ends of the three SRAM channels and of the west col
 the third. The first thought was that the core grid makes no vias inside the SRAMs' macro grid, so that
 the straps over the row reach the upper layers only outside it. Two attempts added the vias in the
 macro grid: M5 to M6 (this run, e70cca6), and M5 to M6, M6 to M7, M7 to M8 and M8 to M9 (a second build,
-judged with ``--only ir,grid,routing``: grid and routing passed, and the change was not kept). Neither moved either figure by as
-much as 0.001%, so the vias over the row are not what limits, and the cause is not found yet. The
-next step is to read the current map (``ir/VDD.current.csv``) along the channel's straps and rails.
+judged with ``--only ir,grid,routing``: grid and routing passed, and the change was not kept). Neither moved either figure by as much as 0.001%, so the vias over the row are not what limits.
+
+The current map of the run (``ir/VDD.current.csv``) shows the cause. The last VDD strap on M6 lies at
+y = 120.8 um; the next one at the grid's pitch of 10.8 um would be above the core. The rows above it,
+at the north ends of the channels and of the west column, are fed only along M5 from that strap, and in
+the first channel only one of the three VDD straps on M5 runs past it (the other two end at 120.9 um,
+where their last via is). About 1 mA flows up that single 0.12 um strap. VSS fares better because its
+M5 straps all run to the top. The fix for the next grid is a supply strap along the north edge of the
+core (an M6 pair just below the top row, or a ring), so that no row is more than half a pitch from
+one; it has not been run yet.
 
 Not run here: the ``frozen`` check (no ECO yet).
