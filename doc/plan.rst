@@ -703,7 +703,8 @@ provides the activity for the power analysis.
 
 The IR-drop limit is 3% of 0.7 V, 21 mV on each rail. Run r06 measured 66.5 mW on the sustained
 workload and a drop of 50.4 mV on VDD and 24.9 mV on VSS at the north end of the first SRAM channel,
-under 14 mV elsewhere; the limit is missed there, and the cause is open. Taken as one lumped resistance from the M9 pins
+where the top rows drew their supply along a single M5 strap. An M6 pair along the core's north edge
+(run r07) brought the drop to 18.9 mV (2.7%) on VDD and 17.9 mV (2.6%) on VSS. Taken as one lumped resistance from the M9 pins
 to the worst point, that is about 0.27 ohm per rail at 79 mA. Because the block is flat, the whole 21
 mV is its own.
 
@@ -753,5 +754,6 @@ Runs
 The schedule model (``tests/model/test_schedule.py``) passes at both lane counts. The trial runs r01
 (two lanes) and r02 (four lanes) reached placement with setup met at SS before the clock tree. Runs
 r03 to r05 built the clock trees, routing and the electrical repairs, and r06 took the frozen RTL to
-GDS and through the whole sign-off, which fails only on static IR drop. The records are in ``runs/``. The Design review document lists which test or run covers each known fault.
+GDS and through the whole sign-off, which failed only on static IR drop. r07 added a supply strap along
+the core's north edge and passed the whole sign-off. The records are in ``runs/``. The Design review document lists which test or run covers each known fault.
 Figures marked as estimates above stay estimates.

@@ -58,6 +58,6 @@ the first channel only one of the three VDD straps on M5 runs past it (the other
 where their last via is). About 1 mA flows up that single 0.12 um strap. VSS fares better because its
 M5 straps all run to the top. The fix for the next grid is a supply strap along the north edge of the
 core (an M6 pair just below the top row, or a ring), so that no row is more than half a pitch from
-one; it has not been run yet.
+one. Run r07 adds that strap.
 
 Not run here: the ``frozen`` check (no ECO yet).

@@ -30,3 +30,21 @@ Timing
 
 The route stage's own report on extracted wires gives setup WNS +42.9 ps in func at SS and hold WNS
 +9.8 ps (shift at FF), with no pin over a slew, capacitance or fanout limit.
+
+Whole sign-off
+--------------
+
+The layout was then copied to ``build/pue`` and judged with
+``signoff run signoff/pue.toml --record --out build/signoff/pue``::
+
+   SIGNOFF PASS pue: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Setup slack +55.7 ps and hold slack +9.8 ps over both modes and all corners; clock latency 285 ps at SS,
+skew 23.1 ps, port registers within 13.1 ps of the mean arrival, clock slew 50.1 ps; power 66.3 mW on the
+sustained workload; IR drop 2.70% on VDD. The routed design has 52,618 placed cells (no taps or fill),
+utilization 0.590, SLVT 9.1% of cells. DRC, LVS, routing, gate-level simulation, coverage (100%),
+mutants and crossings pass. The scan shift simulation (16 of 16 chains) and the four-state simulation
+(24 of 24) pass on the routed netlist ``build/ir3/final.v``. ``runs/signoff.csv`` holds the run's
+figures.
+
+.. image:: r07_final.png

@@ -83,7 +83,7 @@ area is the standard-cell area without the SRAMs. Each run has a record of its o
    * - :doc:`r06_signoff`
      - e70cca6 (RTL frozen at 34a4ea3)
      - 4
-     - whole sign-off, FAIL on IR drop only
+     - whole sign-off, FAIL on IR drop only (7.2%)
      - +32.6
      - 0
      - +10.7
@@ -91,4 +91,16 @@ area is the standard-cell area without the SRAMs. Each run has a record of its o
      - 0
      - 53,227
      - 7,436
+     - 0.590
+   * - :doc:`r07_grid`
+     - b07908a (RTL frozen at 34a4ea3)
+     - 4
+     - whole sign-off, SIGNOFF PASS (IR drop 2.7%)
+     - +55.7
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 52,618
+     - 7,430
      - 0.590

@@ -9,14 +9,15 @@ a register port on its own 200 MHz clock, and a 528-bit pass-through in exactly 
 It is one flat block in ASAP7 at 1.0 GHz. The design is described in `doc/plan.rst`, its ports and
 registers in `doc/interface.rst`, and the review findings in `doc/design_review.rst`.
 
-![Routed block](runs/r06_final.png)
+![Routed block](runs/r07_final.png)
 
-The routed block (run r06): SRAMs blue, lanes red, column scaler orange, pivot unit olive, crossbar
+The routed block (run r07): SRAMs blue, lanes red, column scaler orange, pivot unit olive, crossbar
 green, sequencer purple, pass-through cyan, streams brown, register port pink, other cells grey.
 
-**Status: not signed off.** The whole sign-off run on the routed GDS of the frozen RTL (run r06) passes
-27 checks and fails one: static IR drop, 7.2% on VDD and 3.6% on VSS against 3%, at the north ends of
-the SRAM channels. It is listed in `signoff/pending`.
+**Status: signed off.** The whole sign-off run on the routed GDS of the frozen RTL, run r07 (flow of
+commit b07908a, RTL 34a4ea3), ends in SIGNOFF PASS: 28 checks pass in both modes at every corner, and
+frozen, antenna, rebuilt, levels, faults and record do not apply. The run before it (r06) failed only on
+static IR drop, which the grid change of r07 mended. `signoff/pending` is empty.
 
 **RTL freeze:** commit 34a4ea3. **Frozen outline:** die 210.384 x 132.300 um (27,833.8 um2), core
 208.224 x 130.140 um (27,098.3 um2), derived from the frozen RTL's synthesized area at 53% and 1.6:1
@@ -24,29 +25,30 @@ the SRAM channels. It is listed in `signoff/pending`.
 
 ## Targets and measured results
 
-Figures from run r06 (flow of commit e70cca6, RTL 34a4ea3) unless the row says otherwise.
+Figures from the whole sign-off run r07 unless the row says otherwise.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock | 1.0 GHz at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | setup slack +32.6 ps, all modes and corners, extracted | sign-off slack, r06 |
-| Hold | met at SS and FF, 8 ps uncertainty | hold slack +10.7 ps, all modes and corners | sign-off slack, r06 |
-| Configuration clock | 200 MHz, asynchronous, 2.0 ns port delays | met; crossings bounded and listed | sign-off slack and crossings, r06 |
-| Port budgets | streams 400 ps, pass-through 450 ps in and 500 ps out | met, port registers within 15.4 ps of the mean clock arrival | sign-off slack and clocks, r06 |
+| Core clock | 1.0 GHz at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | setup slack +55.7 ps, all modes and corners, extracted | sign-off slack, r07 |
+| Hold | met at SS and FF, 8 ps uncertainty | hold slack +9.8 ps, all modes and corners | sign-off slack, r07 |
+| Configuration clock | 200 MHz, asynchronous, 2.0 ns port delays | met; crossings bounded and listed | sign-off slack and crossings, r07 |
+| Port budgets | streams 400 ps, pass-through 450 ps in and 500 ps out | met; port registers within 13.1 ps of the mean clock arrival | sign-off slack and clocks, r07 |
+| Clock tree | sign-off's slew and skew limits | 285 ps insertion at SS, 23.1 ps skew, 50.1 ps clock slew | sign-off clocks, r07 |
 | Pivot chain | at most 34 cycles | 20 cycles at 2 and 4 lanes | latency check, CI |
 | Element update | at most 8 cycles | 8 cycles at 2 and 4 lanes | latency check, CI |
-| Pass-through | exactly 2 cycles | 2 cycles | bench figure, r06 |
-| Tone slot | 272/LANES cycles | 68 cycles at 4 lanes (68 x 4 = 272) | bench workload figure, r06 |
-| SLVT share | at most 25% of cells | 9.7% of placed cells | routed cell report, r06 |
+| Pass-through | exactly 2 cycles | 2 cycles | bench figure, r07 |
+| Tone slot | 272/LANES cycles | 68 cycles at 4 lanes (68 x 4 = 272) | bench workload figure, r07 |
+| SLVT share | at most 25% of cells | 9.1% of placed cells | routed cell report, r07 |
 | Fanout after cloning | at most 24 loads on pivot-row, scaled-column and lane-enable registers | at most 7, no register cloned | fanout check, CI |
-| Placed cells | about 50,000 | 53,227 (no taps or fill) | routed cell report, r06 |
-| Outline | about 1.6:1, 53% starting utilization | 1.60:1, 53.0% starting, 59.0% routed | floorplan report, r06 |
-| Static IR drop | at most 3% per rail, 5 mW per SRAM | **7.2% VDD, 3.6% VSS: missed** | sign-off ir, r06 |
-| Power | (workload) | 66.5 mW on the sustained workload | sign-off power, r06 |
-| Routing | signals on M1 to M7, power on M8 and M9 | routed clean, 0 router violations; DRC and LVS pass | sign-off routing, drc, lvs, r06 |
-| Scan | full scan, 16 chains | 16 chains (15 core, 1 cfg_clk), all shift correctly on the routed netlist | scan shift simulation, r06 |
-| Function | bit-exact against the reference model | bench, gate-level simulation, coverage (100% lines and branches), mutants pass | sign-off function checks, r06 |
+| Placed cells | about 50,000 | 52,618 (no taps or fill) | routed cell report, r07 |
+| Outline | about 1.6:1, 53% starting utilization | 1.60:1, 53.0% starting, 59.0% routed | floorplan report, r07 |
+| Static IR drop | at most 3% per rail, 5 mW per SRAM | 2.70% on VDD (18.9 mV), 2.56% on VSS | sign-off ir, r07 |
+| Power | (workload) | 66.3 mW on the sustained workload | sign-off power, r07 |
+| Routing | signals on M1 to M7, power on M8 and M9 | routed clean, 0 router violations; DRC and LVS pass | sign-off routing, drc, lvs, r07 |
+| Scan | full scan, 16 chains | 16 chains (15 core, 1 cfg_clk), all shift correctly | scan shift simulation on the routed netlist of r07 (16 of 16), and on the placed netlist in CI |
+| Function | bit-exact against the reference model | bench, gate-level simulation, coverage (100% lines and branches), mutants pass | sign-off function checks, r07 |
 
-Run records are in `runs/`. Every miss is a row in `signoff/pending`.
+Run records are in `runs/`; `runs/signoff.csv` holds r07's figures.
 
 ## Building and testing
 
