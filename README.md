@@ -25,7 +25,7 @@ static IR drop, which the grid change of r07 mended. `signoff/pending` is empty.
 
 ## Targets and measured results
 
-Figures from the whole sign-off run r07 unless the row says otherwise.
+Figures from the whole sign-off run r07 (flow of commit b07908a, RTL 34a4ea3) unless the row says otherwise; rows marked CI come from the clean-checkout CI run at commit b07908a.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -34,12 +34,12 @@ Figures from the whole sign-off run r07 unless the row says otherwise.
 | Configuration clock | 200 MHz, asynchronous, 2.0 ns port delays | met; crossings bounded and listed | sign-off slack and crossings, r07 |
 | Port budgets | streams 400 ps, pass-through 450 ps in and 500 ps out | met; port registers within 13.1 ps of the mean clock arrival | sign-off slack and clocks, r07 |
 | Clock tree | sign-off's slew and skew limits | 285 ps insertion at SS, 23.1 ps skew, 50.1 ps clock slew | sign-off clocks, r07 |
-| Pivot chain | at most 34 cycles | 20 cycles at 2 and 4 lanes | latency check, CI |
-| Element update | at most 8 cycles | 8 cycles at 2 and 4 lanes | latency check, CI |
+| Pivot chain | at most 34 cycles | 20 cycles at 2 and 4 lanes | latency check, CI at b07908a |
+| Element update | at most 8 cycles | 8 cycles at 2 and 4 lanes | latency check, CI at b07908a |
 | Pass-through | exactly 2 cycles | 2 cycles | bench figure, r07 |
 | Tone slot | 272/LANES cycles | 68 cycles at 4 lanes (68 x 4 = 272) | bench workload figure, r07 |
 | SLVT share | at most 25% of cells | 9.1% of placed cells | routed cell report, r07 |
-| Fanout after cloning | at most 24 loads on pivot-row, scaled-column and lane-enable registers | at most 7, no register cloned | fanout check, CI |
+| Fanout after cloning | at most 24 loads on pivot-row, scaled-column and lane-enable registers | at most 7, no register cloned | fanout check, CI at b07908a |
 | Placed cells | about 50,000 | 52,618 (no taps or fill) | routed cell report, r07 |
 | Outline | about 1.6:1, 53% starting utilization | 1.60:1, 53.0% starting, 59.0% routed | floorplan report, r07 |
 | Static IR drop | at most 3% per rail, 5 mW per SRAM | 2.70% on VDD (18.9 mV), 2.56% on VSS | sign-off ir, r07 |
@@ -49,6 +49,15 @@ Figures from the whole sign-off run r07 unless the row says otherwise.
 | Function | bit-exact against the reference model | bench, gate-level simulation, coverage (100% lines and branches), mutants pass | sign-off function checks, r07 |
 
 Run records are in `runs/`; `runs/signoff.csv` holds r07's figures.
+
+Closed: every target above. Open, with no sign-off item failing:
+
+- IR drop has little margin (2.7% against 3%); the worst point is in the first SRAM channel.
+- r06 and r07 were built with 6 threads in scratch build folders; `make signoff` at its default of
+  4 threads has not been run end to end, so its layout may differ slightly from r07's.
+- Three mutants survive that no port-level test can catch (`doc/plan.rst`, Verification).
+- The register port's reset rule relies on `clk` being several times faster than `cfg_clk`
+  (`doc/interface.rst`, Resets).
 
 ## Building and testing
 
