@@ -87,3 +87,9 @@ max = 272
 figure = "bench_passthrough_cycles"
 min = 2
 max = 2
+
+# FROZEN OUTLINE (RTL freeze): die 210.384 x 132.300 um
+[[goal]]
+figure = "die_area_um2"
+min = 27833
+max = 27834
