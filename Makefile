@@ -3,7 +3,10 @@ SHELL := /bin/bash
 
 TOP := pue
 LANES ?= 4
-THREADS ?= 4
+# Placement and routing give the same layout again only at the same thread count, so every stage, CI's
+# flow and the sign-off run use this one.
+PINNED_THREADS := 8
+THREADS ?= $(PINNED_THREADS)
 
 BUILD := build/$(TOP)
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
@@ -11,8 +14,8 @@ SDC ?= constraints/pue.sdc
 SHIFT_SDC ?= constraints/pue_shift.sdc
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 
-ifneq ($(filter-out 1 2 3 4 5 6 7 8,$(THREADS)),)
-$(error THREADS is $(THREADS); give 1 to 8)
+ifneq ($(THREADS),$(PINNED_THREADS))
+$(error THREADS is $(THREADS); the flow is pinned to $(PINNED_THREADS))
 endif
 
 include tools/tools.mk
