@@ -3,14 +3,16 @@ set -uo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
-mkdir -p build/ci
 log=build/ci
-
-passed=()
-failed=()
-missed=()
+rm -rf $log
+mkdir -p $log
 
 # STEPS
+# Each step leaves its log and a status word (passed, failed or missed) beside it.
+status_file() {
+  echo "$log/${1// /_}.status"
+}
+
 # step NAME COMMAND...: passes on exit 0
 step() {
   local name=$1
@@ -19,10 +21,10 @@ step() {
   local start=$SECONDS
   echo "== $name: $*"
   if "$@" > "$file" 2>&1; then
-    passed+=("$name")
+    echo passed > "$(status_file "$name")"
     echo "   passed in $((SECONDS - start)) s"
   else
-    failed+=("$name")
+    echo failed > "$(status_file "$name")"
     echo "   FAILED in $((SECONDS - start)) s; last lines of $file:"
     tail -15 "$file" | sed 's/^/   | /'
   fi
@@ -35,50 +37,73 @@ own() {
   local file=$log/${name// /_}.log
   echo "== $name: $*"
   if "$@" > "$file" 2>&1; then
-    passed+=("$name")
+    echo passed > "$(status_file "$name")"
     echo "   passed"
   elif grep -q "^$name " signoff/pending 2>/dev/null; then
-    missed+=("$name")
+    echo missed > "$(status_file "$name")"
     echo "   MISSED, listed in signoff/pending: $(grep "^$name " signoff/pending | cut -c1-160)"
     tail -5 "$file" | sed 's/^/   | /'
   else
-    failed+=("$name")
+    echo failed > "$(status_file "$name")"
     echo "   FAILED; last lines of $file:"
     tail -15 "$file" | sed 's/^/   | /'
   fi
 }
 
-# MODEL AND UNITS
-step "model" python3 -m pytest -q tests/model
-step "seed table" python3 model/gen_seed_table.py --check
-step "cases" python3 tests/gen_cases.py --check
-step "unit benches" tests/unit/run.sh build/unit
-step "latency" tests/latency/run.sh build/latency
-step "latency self-test" tests/latency/run.sh --self-test build/latency
+# GROUPS
+# Three groups share nothing but the checkout and run side by side: the sign-off of the function, the model and
+# unit benches, and the flow with the checks on its placed netlist. Each group's steps run in order.
+function_group() {
+  step "function" signoff run signoff/pue.toml --only lock,design,bench,coverage,mutants --out build/signoff/function
+}
 
-# SIGN-OFF OF THE FUNCTION
-step "function" signoff run signoff/pue.toml --only lock,design,bench,coverage,mutants --out build/signoff/function
+unit_group() {
+  step "model" python3 -m pytest -q -p no:cacheprovider tests/model
+  step "seed table" python3 model/gen_seed_table.py --check
+  step "cases" python3 tests/gen_cases.py --check
+  step "unit benches" tests/unit/run.sh build/unit
+  step "latency" tests/latency/run.sh build/latency
+  step "latency self-test" tests/latency/run.sh --self-test build/latency
+  step "four-state self-test" make xprop-test
+  step "slvt self-test" python3 scripts/check_slvt.py --self-test
+  step "fanout self-test" python3 scripts/check_fanout.py --self-test
+}
 
-# FLOW THROUGH PLACEMENT
-step "placement" make place
-step "floorplan check" make check-floorplan
-step "floorplan self-test" make check-floorplan-test
-step "early" make early
-step "equivalence" make equivalence
+flow_group() {
+  step "placement" make place
+  step "floorplan check" make check-floorplan
+  step "floorplan self-test" make check-floorplan-test
+  step "early" make early
+  step "equivalence" make equivalence
+  step "scan shift" make scan-shift
+  step "scan shift self-test" make scan-shift-test
+  step "four-state" make xprop
+  own "slvt" python3 scripts/check_slvt.py build/pue/place.def
+  own "fanout" python3 scripts/check_fanout.py --before build/pue/synth.v --after build/pue/place.def
+}
 
-# SCAN AND RESET ON THE PLACED NETLIST
-step "scan shift" make scan-shift
-step "scan shift self-test" make scan-shift-test
-step "four-state" make xprop
-step "four-state self-test" make xprop-test
-
-# OWN CHECKS OF TARGETS
-own "slvt" python3 scripts/check_slvt.py build/pue/place.def
-step "slvt self-test" python3 scripts/check_slvt.py --self-test
-own "fanout" python3 scripts/check_fanout.py --before build/pue/synth.v --after build/pue/place.def
-step "fanout self-test" python3 scripts/check_fanout.py --self-test
+start=$SECONDS
+for group in function unit flow; do
+  ${group}_group > $log/group_$group.txt 2>&1 &
+done
+wait
+for group in function unit flow; do
+  cat $log/group_$group.txt
+done
 
 # SUMMARY
+passed=()
+failed=()
+missed=()
+for file in $log/*.status; do
+  name=$(basename "$file" .status)
+  case $(cat "$file") in
+    passed) passed+=("${name//_/ }") ;;
+    missed) missed+=("${name//_/ }") ;;
+    *) failed+=("${name//_/ }") ;;
+  esac
+done
+steps=$(grep -cE '^ *(step|own) "' "$0")
 echo
 if [ ${#missed[@]} -gt 0 ]; then
   echo "ci: listed misses (signoff/pending): ${missed[*]}"
@@ -86,5 +111,5 @@ fi
 if [ ${#failed[@]} -gt 0 ]; then
   echo "ci: failed: ${failed[*]}"
 fi
-echo "ci: ${#passed[@]} passed, ${#failed[@]} failed"
-[ ${#failed[@]} -eq 0 ]
+echo "ci: ${#passed[@]} passed, ${#failed[@]} failed, ${#missed[@]} missed of $steps steps in $((SECONDS - start)) s"
+[ ${#failed[@]} -eq 0 ] && [ $((${#passed[@]} + ${#missed[@]})) -eq "$steps" ]
