@@ -140,7 +140,7 @@ $(BUILD)/place.def: $(BUILD)/place.key
 # From the clock tree on, each stage repairs both modes at SS and FF.
 LAYOUT_INPUTS := $(STAGE_INPUTS) $(SHIFT_SDC)
 
-.PHONY: cts route global-route finish gds views clock-report clock-report-test picture-routed signoff
+.PHONY: cts route global-route eco finish gds views clock-report clock-report-test picture-routed signoff
 
 cts: $(BUILD)/cts.odb
 
@@ -167,10 +167,22 @@ global-route: $(BUILD)/cts.odb
 	  || { tail -20 $(BUILD)/global_route.log; exit 1; }
 	cat $(BUILD)/global_route.rpt
 
+# ECO ON THE ROUTED DESIGN
+# Repairs what extracted wires still show at SS and FF in both modes, lists each change in eco_changes.rpt, and
+# fails on a miss that it cannot mend. With no miss the routed database goes on unchanged.
+eco: $(BUILD)/eco.odb
+
+$(BUILD)/eco.key: $(BUILD)/route.odb FORCE
+	$(call stamp,$< flow/eco.tcl $(LAYOUT_INPUTS),$(LIB_FILES_FAST))
+
+$(BUILD)/eco.odb: $(BUILD)/eco.key
+	$(call layout_stage,eco)
+	cat $(BUILD)/eco.rpt $(BUILD)/eco_changes.rpt
+
 # FILL AND OUTPUTS
 finish: $(BUILD)/final.def
 
-$(BUILD)/finish.key: $(BUILD)/route.odb FORCE
+$(BUILD)/finish.key: $(BUILD)/eco.odb FORCE
 	$(call stamp,$< flow/finish.tcl $(LAYOUT_INPUTS),$(LIB_FILES_FAST))
 
 $(BUILD)/final.def: $(BUILD)/finish.key

@@ -1,6 +1,6 @@
 source [file dirname [info script]]/settings.tcl
 set ::clock_tree_built 1
-load_scenes $::env(BUILD_DIR)/route.odb
+load_scenes $::env(BUILD_DIR)/eco.odb
 
 # FILL
 # Every gap in the rows is filled, so the wells and rails run unbroken. Fill has no metal above M1's rails.

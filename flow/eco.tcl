@@ -1,0 +1,126 @@
+source [file dirname [info script]]/settings.tcl
+set ::clock_tree_built 1
+load_scenes $::env(BUILD_DIR)/route.odb
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set_global_routing_layer_adjustment [join $signal_layers -] $routing_adjustment
+
+set report_file $::env(BUILD_DIR)/eco.rpt
+set changes_file $::env(BUILD_DIR)/eco_changes.rpt
+file delete $report_file $changes_file
+
+# Misses on extracted wires, over every scene: setup and hold by total negative slack, and pins over a
+# slew, capacitance or fanout limit.
+proc eco_misses {} {
+  set misses {}
+  foreach scene [sta::scenes] {
+    foreach side {max min} {
+      set negative [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]
+      if {$negative < 0.0} {
+        lappend misses "[$scene name] [dict get {max setup min hold} $side] [format %.1f $negative] ps"
+      }
+    }
+  }
+  foreach {limit count} [list slew [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count] \
+                            fanout [sta::max_fanout_violation_count]] {
+    if {$count > 0} {
+      lappend misses "$count pins over the $limit limit"
+    }
+  }
+  return $misses
+}
+
+proc cell_masters {} {
+  set masters {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  return $masters
+}
+
+# ROUTED DESIGN
+extract_for_timing $::env(BUILD_DIR)/eco_before.spef
+report_scenes $report_file
+set misses [eco_misses]
+set before [cell_masters]
+
+if {![llength $misses]} {
+  # The routed database goes on unchanged: it is copied, so that the router's patches stay as written.
+  set channel [open $changes_file w]
+  puts $channel "no change: no setup, hold, slew, capacitance or fanout miss on the routed design's extracted wires"
+  close $channel
+  file copy -force $::env(BUILD_DIR)/route.odb $::env(BUILD_DIR)/eco.odb
+  exit
+}
+
+# REPAIR
+# Sizing and buffering on the extracted wires, electrical limits first, then setup, then hold. Only the new and
+# resized cells move when they are legalized, and only the nets that they touch are routed again.
+set report [open $report_file a]
+puts $report "misses before the change: [join $misses {; }]"
+close $report
+global_route -start_incremental
+repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
+repair_timing -setup -setup_margin 0
+repair_timing -hold -hold_margin $routed_hold_margin
+set locked {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+      && [dict get $before $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+global_route -end_incremental
+detailed_route \
+  -bottom_routing_layer [lindex $signal_layers 0] \
+  -top_routing_layer [lindex $signal_layers 1] \
+  -output_drc $::env(BUILD_DIR)/eco_drc.rpt
+
+# CHANGE LIST
+set after [cell_masters]
+set channel [open $changes_file w]
+set changed 0
+dict for {name master} $after {
+  if {![dict exists $before $name]} {
+    puts $channel "added   $name $master"
+    incr changed
+  } elseif {[dict get $before $name] ne $master} {
+    puts $channel "resized $name [dict get $before $name] -> $master"
+    incr changed
+  }
+}
+dict for {name master} $before {
+  if {![dict exists $after $name]} {
+    puts $channel "removed $name $master"
+    incr changed
+  }
+}
+if {$changed == 0} {
+  puts $channel "no change: repair found no cell to size or add"
+}
+close $channel
+
+# ROUTER CHECK
+set drc_file $::env(BUILD_DIR)/eco_drc_check.rpt
+drt::check_drc -output_file $drc_file
+set violations [regexp -all -line {^violation type} [read [set channel [open $drc_file]]]]
+close $channel
+if {$violations > 0} {
+  error "the router leaves $violations violations after the change; see $drc_file"
+}
+
+# The database is written before extraction, which drops the router's patches.
+write_db $::env(BUILD_DIR)/eco.odb
+
+# RESULT
+extract_for_timing $::env(BUILD_DIR)/eco.spef
+report_scenes $report_file
+set misses [eco_misses]
+if {[llength $misses]} {
+  error "the change leaves misses: [join $misses {; }]; see $report_file and $changes_file"
+}
