@@ -422,14 +422,26 @@ request with SOURCE = finished can idle further lines of that batch without load
 rules are:
 
 - The results of the two most recently finished batches are always held.
-- A result is certainly no longer held once six later batches have finished.
-- In between, it depends on timing whether the result is still held, and a request that names it is
-  either accepted or refused with code 3.
+- Older results are given up oldest first, when later batches need their banks (see below). While
+  only requests with SOURCE = stream run, a result is no longer held once five later batches have
+  finished.
 - Only the latest result of a batch number is held. When a result is finished, any older result with
   the same batch number stops being held.
 - A request with SOURCE = finished takes the held results it names as its input, so these are no
   longer held. Its own results are held in their place when they finish.
 - After a core reset no result is held.
+
+The block has six banks, and after a core reset all of them are free. A batch from the input stream
+needs two banks, one to load into and one for its result. A batch of a request with SOURCE = finished
+starts in the bank of the result it names and needs one more. When the last downdate of a batch
+completes, one of its banks holds the result and the other becomes free. A batch takes a free bank
+when there is one. Otherwise it takes the bank of the oldest finished result, once that result has
+been written back, and the result is no longer held. A result that has already stopped being held,
+because a newer result of its batch number has finished, still keeps its bank until its turn comes.
+
+Age is counted in batches finished since, up to seven. Results that are seven or more batches old
+count as equally old, so it depends on timing which of them is given up first, and a request that
+names one of them is either accepted or refused with code 3.
 
 
 Register port

@@ -737,16 +737,43 @@ sign-off does not measure: the pivot chain and element update latency at the SRA
 (``tests/latency``), the SLVT share and the fanout of the operand registers (``scripts/``), the scan
 shift through every chain and a four-state simulation after reset (``tests/scan``, ``tests/xprop``).
 
-Sign-off's mutant analysis passes both bars. Three mutants survive, and no test at the ports can catch
-them:
+The mutant analysis of 2026-12-20 (commit f6d0ad2, with the reuse run's new cases in the working tree)
+passes both bars. It caught 30 of 30 mutants over all modules (one other proved equivalent, one set
+aside by sign-off's rule) and 18 of 20 in control logic (one other proved equivalent). Two mutants
+survive, and both are equivalent at the ports.
 
-- The allocator's choice among finished, written-back banks (``!reuse_found`` inverted) changes which
-  old result is given up first. The interface promises only the two most recently finished results
-  and leaves older ones open. The bench's reuse run fills all six banks with short requests and finds
-  no case where either choice gives up one of the two most recent results.
-- ``col_first`` inverted in the sequencer, and the column scaler loading the column's ``k`` and set on
-  every word instead of the first: the four words of a column carry the same ``k`` and set, so both
-  load the same values.
+Of the three survivors of the analysis before it, the allocator's is now caught by the reuse run. It
+inverts ``!reuse_found`` for bank 2 in the allocator, so a reuse takes bank 2 whenever a lower bank
+holds a written-back result, however young bank 2's result is. The Interface document, section Held results,
+now fixes the order in which older results are given up (a free bank first, then the oldest finished
+result once it is written back). The reuse run ends with a core reset, six single-batch streams and
+requests with SOURCE = finished that name results beyond the two most recent. A request naming the
+result that the sixth stream gave up must be refused with code 3 and one naming the next oldest
+accepted, and likewise after a stream of two batches. The mutant gives up a younger result and fails the
+first of these requests.
+
+The survivors are:
+
+- ``col_first`` inverted in the sequencer. The column scaler then captures ``k`` and set, and starts
+  the pivot unit, on the three words after the diagonal word instead of on it. All four words of a
+  column are read in one slot, with ``k`` and set copied from slot registers that change only at a
+  slot start, so every word carries the same values. The diagonal word is already captured when the
+  pivot starts, so the reciprocal and the set are the same. They are complete one cycle later (two at
+  two lanes), well inside the 25 cycles of margin, and a small pivot is counted one cycle later. The
+  interface does not fix that cycle, because register accesses cross between the clocks at no fixed
+  time, and a core reset clears the count either way. In an RTL simulation the pivot unit's assertion
+  on the spacing of its inputs fires on this mutant (test=random and test=reset_core with the mutation
+  applied by hand, while every port check passed), but the mutant analysis simulates a netlist without
+  the assertions.
+- The column scaler's set register loaded on every cycle instead of on the first word of a column.
+  The register is read only while the column's products run, from the pivot result to the last value
+  of the set. The column read tags are copied from the same slot registers, so the value they carry
+  changes only at a slot start, and the products end by slot cycle 50 of 68 (31 of 136 at two lanes).
+  In that window the register therefore holds what the first word loaded. The same two runs pass with
+  this mutation applied by hand.
+
+The bench run of the same date passes all nine runs with the new cases (13 of 13 items, tone slot 68
+cycles).
 
 Runs
 ----

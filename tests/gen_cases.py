@@ -191,8 +191,12 @@ class Run:
 
     def request(self, first, count, lines, source=model.STREAM, mode=MODE_NORMAL, before=0,
                 inject=INJECT_NONE, position=0, offset=0, width=0, ready=0, valid=0, framing=None,
-                batches=None, style="moderate", smalls=(), raw=None, refuse=None):
-        """Add one request; raw replaces register values, refuse forces an outcome the engine leaves open."""
+                batches=None, style="moderate", smalls=(), raw=None, refuse=None, hold=False):
+        """Add one request; raw replaces register values, refuse or hold forces an outcome the engine leaves open.
+
+        hold accepts a request whose named results the engine may or may not hold, for results that the
+        order of bank reuse keeps.
+        """
         engine = self.engine
         packed = 0
         for n, line in enumerate(lines):
@@ -211,14 +215,19 @@ class Run:
             engine.write(address, value)
         effective_count = values[1] & 0x3FF
         effective_source = values[3] & 1
-        outcome = engine.write(model.CONTROL, 3 if mode == MODE_START_CLEAR else 1)
-        accepted, code = outcome
+        control = 3 if mode == MODE_START_CLEAR else 1
+        accepted, code = engine.write(model.CONTROL, control)
         if accepted is None:
-            if refuse is None:
+            if hold:
+                accepted, code = self.accept_open(control)
+            elif refuse is None:
                 raise ValueError(f"{self.name}: outcome of request {len(self.records)} is not certain")
-            accepted, code = engine.refuse(refuse)
+            else:
+                accepted, code = engine.refuse(refuse)
         elif refuse is not None and (accepted or code != refuse):
             raise ValueError(f"{self.name}: request {len(self.records)} expected refused with {refuse}")
+        elif hold:
+            raise ValueError(f"{self.name}: request {len(self.records)} is certain, hold does not apply")
 
         input_offset = len(self.inputs)
         output_offset = len(self.outputs)
@@ -248,6 +257,16 @@ class Run:
             batches = None
         record["batches"] = batches
         return record
+
+    def accept_open(self, control):
+        """START again, taking every result that the engine leaves open as held."""
+        engine = self.engine
+        open_held = engine.held
+        engine.held = lambda batch: open_held(batch) is not False
+        try:
+            return engine.write(model.CONTROL, control)
+        finally:
+            del engine.held
 
     def overlap(self, first, count, lines, source=model.STREAM):
         """A request submitted while the last one runs: refused as busy."""
@@ -417,6 +436,20 @@ def reuse():
         run.submit(506, 1, run.lines(1), ready=run.rng.choice([10, 100]))
         run.submit(506, 2, run.lines(1 + run.rng.randrange(2)), source=model.FINISHED,
                    ready=run.rng.choice([10, 40, 100]))
+
+    # order of reuse from a core reset: five short streams fill five banks, and every bank that a
+    # later stream needs is taken from the oldest result that has been written back
+    first = 440
+    run.submit(first, 1, run.lines(1), before=BEFORE_CORE_RESET)
+    for batch in range(first + 1, first + 6):
+        run.submit(batch, 1, run.lines(1))
+    run.submit(first, 1, run.lines(1), source=model.FINISHED, refuse=model.NOT_HELD)
+    run.submit(first + 1, 1, run.lines(2), source=model.FINISHED, hold=True)
+    run.submit(first + 6, 2, run.lines(1))
+    run.submit(first + 3, 1, run.lines(1), source=model.FINISHED, refuse=model.NOT_HELD)
+    run.submit(first + 2, 1, run.lines(1), source=model.FINISHED, refuse=model.NOT_HELD)
+    run.submit(first + 4, 1, run.lines(1), source=model.FINISHED, hold=True)
+    run.submit(first + 5, 2, run.lines(2), source=model.FINISHED, hold=True)
     return run
 
 
