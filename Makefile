@@ -277,10 +277,11 @@ signoff: $(BUILD)/final.gds views
 	rm -f $(SIGNOFF_FAILED)
 	signoff run signoff/$(TOP).toml --out build/signoff/$(TOP) || echo sign-off >> $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory check-floorplan check-floorplan-test || echo floorplan >> $(SIGNOFF_FAILED)
-	$(MAKE) --no-print-directory clock-report clock-report-test || echo clock-report >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory clock-report clock-report-test CLOCK_DB=$(BUILD)/final.odb || echo clock-report >> $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory scan-shift xprop GATE_NETLIST=$(BUILD)/final.v || echo simulation >> $(SIGNOFF_FAILED)
 	python3 scripts/check_slvt.py $(BUILD)/final.def || echo slvt >> $(SIGNOFF_FAILED)
-	python3 scripts/check_fanout.py --before $(BUILD)/synth.v --after $(BUILD)/final.def || echo fanout >> $(SIGNOFF_FAILED)
+	python3 scripts/check_fanout.py --before $(BUILD)/synth.v --after $(BUILD)/final.v \
+	  --list $(BUILD)/cloned_registers.rst || echo fanout >> $(SIGNOFF_FAILED)
 	tests/latency/run.sh $(BUILD)/latency || echo latency >> $(SIGNOFF_FAILED)
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: failed: $$(tr '\n' ' ' < $(SIGNOFF_FAILED))"; exit 1; fi
 	@echo "signoff: the sign-off command and every own check passed"
