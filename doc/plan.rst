@@ -447,6 +447,21 @@ follow the data flow from the coefficient memory on the west to the apply engine
      - Lanes under the middle and east pairs, sequencer and crossbar under the channels, register
        port against the south edge
 
+Only the SRAMs, the pins and the two pass-through stages are placed by the floorplan. The other units
+are left to the placer, and the layout picture (every cell coloured by the unit of the registers it
+connects to) shows where it puts them at four lanes. The streams and register port stand where the
+table says, the crossbar fills the three channels, and the sequencer stands under the middle pair above the
+register port. The column scaler takes the south band under the middle and east pairs, with the pivot unit in
+the south-east corner. Lanes 0 and 1 stand under the west pair and lanes 2 and 3 in the north-east
+region. The scaled-column sets, which every lane reads, thus lie between the lane pairs rather than at
+one end, and setup and routing close with this arrangement.
+
+We tried to hold the plan's arrangement with placement regions for the registers of the pivot unit and
+column scaler (north-east) and of the lanes (south band). Only registers keep their unit's name after
+synthesis, so the logic between them stayed free. The placer packed the grouped registers against the
+regions' edges and spread the pivot unit's Newton-Raphson logic away from them, and placement ended
+672 ps short of the clock (run x1 in ``runs/``). The regions were taken out again.
+
 In each SRAM pair the west macro is mirrored (MY) and the east macro is in N, so both pin edges face
 the channel between them. The row is 3 x (16.72 + 12 + 16.72) = 136.3 um wide.
 
