@@ -271,11 +271,13 @@ picture-routed: $(BUILD)/final.def
 # Brings every stage up to date through the GDS and the views, then runs the sign-off command and the
 # project's own checks, on the routed design where they take one. Every check runs; the target fails at the
 # end if any of them failed.
+# SIGNOFF_OPTIONS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_FAILED := $(BUILD)/signoff_failed.txt
+SIGNOFF_OPTIONS ?=
 
 signoff: $(BUILD)/final.gds views
 	rm -f $(SIGNOFF_FAILED)
-	signoff run signoff/$(TOP).toml --out build/signoff/$(TOP) || echo sign-off >> $(SIGNOFF_FAILED)
+	signoff run signoff/$(TOP).toml --out build/signoff/$(TOP) $(SIGNOFF_OPTIONS) || echo sign-off >> $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory check-floorplan check-floorplan-test || echo floorplan >> $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory clock-report clock-report-test CLOCK_DB=$(BUILD)/final.odb || echo clock-report >> $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory scan-shift xprop GATE_NETLIST=$(BUILD)/final.v || echo simulation >> $(SIGNOFF_FAILED)
