@@ -104,3 +104,39 @@ area is the standard-cell area without the SRAMs. Each run has a record of its o
      - 52,618
      - 7,430
      - 0.590
+   * - :doc:`r08_clean_signoff`
+     - 48f8066 (RTL frozen at 34a4ea3)
+     - 4
+     - ``make signoff`` from a clean clone, SIGNOFF PASS, every own check passed
+     - +55.7
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 52,618
+     - 7,430
+     - 0.590
+   * - :doc:`x1_trials`
+     - eae0327's grid, scratch folder
+     - 4
+     - placement (unit regions); GDS and IR drop (channel supply)
+     - -672.5 (regions, at placement)
+     - -25,058 (regions)
+     - +10.0 (grid, route stage)
+     - 0
+     - not run
+     - 48,901 (regions, placed)
+     - 7,027 (regions)
+     - 0.575 (regions)
+   * - :doc:`r09_signoff`
+     - eae0327 (RTL frozen at 34a4ea3)
+     - 4
+     - ``make signoff`` from a clean clone with the ECO stage, SIGNOFF PASS, every own check passed
+     - +37.2
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 52,043
+     - 7,370
+     - 0.588
