@@ -4,7 +4,8 @@ Design review
 Each row below is a case in which the design, as first planned, fails. It gives the failing case, its
 severity, the change that removes it (or the reason why none is needed), and the test or run that
 shows it removed. Rows DR-1 to DR-12 were found in the review of the plan before design work. Rows
-DR-13 to DR-16 came from a second review of the plan against the specification.
+DR-13 to DR-16 came from a second review of the plan against the specification. Rows DR-17 and DR-18
+came from the current map of the first clean sign-off run and from the mutant analysis.
 
 A fault is serious when it gives wrong results, loses data or misses a target of the specification.
 It is minor when it costs margin or decides a parameter.
@@ -181,4 +182,22 @@ lane count; the latency check also runs the whole block at two lanes on a three-
        the first half held in the pack register, so the write falls at E8.
      - Assertion in the RTL that every update write follows its read by exactly 8 cycles. The latency
        check ``tests/latency/run.sh`` measures 8 cycles at the SRAM pins at two and four lanes.
+     - Covered
+   * - DR-17
+     - The first SRAM channel has no M7 strap of the regular pitch, so its cells draw their supply
+       sideways along the M6 straps over the SRAMs. The static drop sat at 2.70% against 3% at the
+       channel's north end (r07, r08), and a denser placement there could cross the limit.
+     - Minor (margin)
+     - Every channel that the regular pitch misses gets an M7 pair down its middle, found from the
+       SRAM pairs, and an M8 pair runs along the north edge.
+     - Run r09: 1.97% on VDD, worst point no longer in a channel (estimate, 5 mW per SRAM).
+     - Covered
+   * - DR-18
+     - The Interface document left open which older result a new batch gives up, so the order of the
+       allocator was untested and a mutant that gives up a younger result survived.
+     - Minor
+     - The Interface document fixes the order (a free bank first, then the oldest finished result
+       once it is written back). The design already followed it.
+     - Bench ``test=reuse``: requests with SOURCE = finished naming results beyond the two most
+       recent are accepted or refused by the rule; the mutant analysis catches the mutant.
      - Covered

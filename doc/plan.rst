@@ -716,12 +716,25 @@ The SRAMs draw 30 mW at 5 mW each, as the specification sets. Logic and clock ad
 25 mW at TT, so the block draws 45 to 55 mW, which is 64 to 79 mA at 0.7 V. The sustained workload run
 provides the activity for the power analysis.
 
-The IR-drop limit is 3% of 0.7 V, 21 mV on each rail. Run r06 measured 66.5 mW on the sustained
-workload and a drop of 50.4 mV on VDD and 24.9 mV on VSS at the north end of the first SRAM channel,
-where the top rows drew their supply along a single M5 strap. An M6 pair along the core's north edge
-(run r07) brought the drop to 18.9 mV (2.7%) on VDD and 17.9 mV (2.6%) on VSS. Taken as one lumped resistance from the M9 pins
-to the worst point, that is about 0.27 ohm per rail at 79 mA. Because the block is flat, the whole 21
-mV is its own.
+The IR-drop limit is 3% of 0.7 V, 21 mV on each rail. Because the block is flat, the whole 21 mV is
+its own. The SRAM has a typical-only Liberty and the power analysis takes the specification's 5 mW for
+each macro, so every power and IR-drop figure below is an estimate.
+
+Run r06 measured a drop of 50.4 mV on VDD at the north end of the first SRAM channel, where the top rows
+drew their supply along a single M5 strap, and an M6 pair along the core's north edge (r07) brought it to
+18.9 mV (2.70%). That left 2.1 mV of margin, and r08's current map showed why the channels still held the
+worst point. The channels carry the densest current in the block (bank input registers, read-data muxes,
+SRAM clock gates and the hold buffers on the SRAM inputs), and no M7 strap of the regular 21.6 um pitch
+falls inside the first channel, so it was fed sideways along the M6 straps over the SRAMs. The grid now
+gives every channel that the regular pitch misses an M7 pair of its own down its middle, found from the
+SRAM pairs' positions, and an M8 pair along the north edge. This ties the channels' supply to the SRAM
+pairs' pitch, not to where cells land. In r09 the drop is 13.8 mV (1.97%) on VDD and 13.2 mV (1.89%) on
+VSS, with the worst point east of the SRAM row among lanes 2 and 3, on 65.8 mW (estimate) on the
+sustained workload.
+
+Timing through the SRAMs is an estimate too. The constraints derate the macro's cell delays by 10% (0.90
+early, 1.10 late), twice the 5% of every other cell. In r09 the worst setup slack from an SRAM output is
++224 ps at SS and the worst hold slack into an SRAM input +26 ps at FF (estimates).
 
 
 Hazards
@@ -797,5 +810,10 @@ The schedule model (``tests/model/test_schedule.py``) passes at both lane counts
 (two lanes) and r02 (four lanes) reached placement with setup met at SS before the clock tree. Runs
 r03 to r05 built the clock trees, routing and the electrical repairs, and r06 took the frozen RTL to
 GDS and through the whole sign-off, which failed only on static IR drop. r07 added a supply strap along
-the core's north edge and passed the whole sign-off. The records are in ``runs/``. The Design review document lists which test or run covers each known fault.
+the core's north edge and passed the whole sign-off on a layout built in a scratch folder. r08 was the
+first ``make signoff`` from a clean checkout at the pinned thread count and passed. r09 added the ECO
+stage and the channel supply and passed from a clean checkout with every own check, and is the run the
+README's figures come from. Trial x1 tried placement regions for the units and judged the channel
+supply. The records are in ``runs/``. The Design review document lists which test or run covers each
+known fault.
 Figures marked as estimates above stay estimates.
