@@ -7,17 +7,33 @@ with one rank-1 downdate per idle line, four tones at a time, from a 128-bit inp
 step), a column scaler, four update lanes, a sequencer with a six-bank role table, six 256x128 SRAMs,
 a register port on its own 200 MHz clock, and a 528-bit pass-through in exactly two register stages.
 It is one flat block in ASAP7 at 1.0 GHz. The design is described in `doc/plan.rst`, its ports and
-registers in `doc/interface.rst`, and the review findings in `doc/design_review.rst`.
+registers in `doc/interface.rst`, the review findings in `doc/design_review.rst`, and what chip
+integration receives in `doc/integration.rst`.
 
-![Routed block](runs/r07_final.png)
+![Routed block](runs/r09_final.png)
 
-The routed block (run r07): SRAMs blue, lanes red, column scaler orange, pivot unit olive, crossbar
-green, sequencer purple, pass-through cyan, streams brown, register port pink, other cells grey.
+The routed block of run r09, every cell in the colour of its unit (cell counts from the routed DEF):
 
-**Status: signed off.** The whole sign-off run on the routed GDS of the frozen RTL, run r07 (flow of
-commit b07908a, RTL 34a4ea3), ends in SIGNOFF PASS: 28 checks pass in both modes at every corner, and
-frozen, antenna, rebuilt, levels, faults and record do not apply. The run before it (r06) failed only on
-static IR drop, which the grid change of r07 mended. `signoff/pending` is empty.
+| Unit | Colour | Cells |
+|---|---|---|
+| Lanes | red | 13,667 |
+| Column scaler | orange | 12,851 |
+| Pivot unit | olive | 5,211 |
+| Crossbar and SRAM channels | green | 6,613 |
+| Sequencer | purple | 2,854 |
+| Pass-through | cyan | 5,148 |
+| Streams | brown | 3,881 |
+| Register port | pink | 923 |
+| Word pack and core reset | lime | 499 |
+| Clock tree | black | 396 |
+| SRAMs | blue | 6 |
+
+**Release 1.0. Status: signed off.** `make signoff` from a clean checkout of commit eae0327, run r09,
+ends in SIGNOFF PASS for `pue` (29 checks in both modes at every corner, the frozen outline among the
+goals; frozen, antenna, rebuilt, levels and faults do not apply), and every own check passes on its
+netlists. `signoff/pending` is empty. The release commit is rebuilt and signed off once more, with
+sign-off's release bars (`make signoff SIGNOFF_OPTIONS="--release --record"`), in run r10, whose record
+in `runs/` names it.
 
 **RTL freeze:** commit 34a4ea3. **Frozen outline:** die 210.384 x 132.300 um (27,833.8 um2), core
 208.224 x 130.140 um (27,098.3 um2), derived from the frozen RTL's synthesized area at 53% and 1.6:1
@@ -25,39 +41,46 @@ static IR drop, which the grid change of r07 mended. `signoff/pending` is empty.
 
 ## Targets and measured results
 
-Figures from the whole sign-off run r07 (flow of commit b07908a, RTL 34a4ea3) unless the row says otherwise; rows marked CI come from the clean-checkout CI run at commit b07908a.
+Figures from run r09 (`make signoff`, commit eae0327, RTL 34a4ea3). Figures marked (estimate) rest on
+the SRAM's typical-only Liberty, which the constraints derate by 10% (0.90 early, 1.10 late) at every
+corner, or on the specification's 5 mW per SRAM.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock | 1.0 GHz at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | setup slack +55.7 ps, all modes and corners, extracted | sign-off slack, r07 |
-| Hold | met at SS and FF, 8 ps uncertainty | hold slack +9.8 ps, all modes and corners | sign-off slack, r07 |
-| Configuration clock | 200 MHz, asynchronous, 2.0 ns port delays | met; crossings bounded and listed | sign-off slack and crossings, r07 |
-| Port budgets | streams 400 ps, pass-through 450 ps in and 500 ps out | met; port registers within 13.1 ps of the mean clock arrival | sign-off slack and clocks, r07 |
-| Clock tree | sign-off's slew and skew limits | 285 ps insertion at SS, 23.1 ps skew, 50.1 ps clock slew | sign-off clocks, r07 |
-| Pivot chain | at most 34 cycles | 20 cycles at 2 and 4 lanes | latency check, CI at b07908a |
-| Element update | at most 8 cycles | 8 cycles at 2 and 4 lanes | latency check, CI at b07908a |
-| Pass-through | exactly 2 cycles | 2 cycles | bench figure, r07 |
-| Tone slot | 272/LANES cycles | 68 cycles at 4 lanes (68 x 4 = 272) | bench workload figure, r07 |
-| SLVT share | at most 25% of cells | 9.1% of placed cells | routed cell report, r07 |
-| Fanout after cloning | at most 24 loads on pivot-row, scaled-column and lane-enable registers | at most 7, no register cloned | fanout check, CI at b07908a |
-| Placed cells | about 50,000 | 52,618 (no taps or fill) | routed cell report, r07 |
-| Outline | about 1.6:1, 53% starting utilization | 1.60:1, 53.0% starting, 59.0% routed | floorplan report, r07 |
-| Static IR drop | at most 3% per rail, 5 mW per SRAM | 2.70% on VDD (18.9 mV), 2.56% on VSS | sign-off ir, r07 |
-| Power | (workload) | 66.3 mW on the sustained workload | sign-off power, r07 |
-| Routing | signals on M1 to M7, power on M8 and M9 | routed clean, 0 router violations; DRC and LVS pass | sign-off routing, drc, lvs, r07 |
-| Scan | full scan, 16 chains | 16 chains (15 core, 1 cfg_clk), all shift correctly | scan shift simulation on the routed netlist of r07 (16 of 16), and on the placed netlist in CI |
-| Function | bit-exact against the reference model | bench, gate-level simulation, coverage (100% lines and branches), mutants pass | sign-off function checks, r07 |
+| Core clock | 1.0 GHz at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | setup slack +37.2 ps, both modes, every corner, extracted | sign-off slack |
+| Hold | met at SS and FF, 8 ps uncertainty | hold slack +7.3 ps (FF), both modes | sign-off slack |
+| Paths through the SRAMs | as above | setup +224 ps at SS, hold +26 ps at FF (estimate) | own timing query on sign-off's parasitics, `runs/r09_signoff.rst` |
+| Configuration clock | 200 MHz, asynchronous, 2.0 ns port delays | met; crossings bounded and listed | sign-off slack and crossings |
+| Port budgets | streams 400 ps, pass-through 450 ps in and 500 ps out | met; port registers within 17.7 ps of the mean clock arrival | sign-off slack and clocks |
+| Clock tree | sign-off's slew and skew limits | 271 ps insertion at SS, 28.0 ps skew, 47.7 ps clock slew | sign-off clocks |
+| Pivot chain | at most 34 cycles | 20 cycles at 2 and 4 lanes | latency check |
+| Element update | at most 8 cycles | 8 cycles at 2 and 4 lanes | latency check |
+| Pass-through | exactly 2 cycles | 2 cycles | bench figure |
+| Tone slot | 272/LANES cycles | 68 cycles at 4 lanes (68 x 4 = 272) | bench workload figure |
+| SLVT share | at most 25% of cells | 6.5% of placed cells | routed cell report, SLVT check |
+| Fanout after cloning | at most 24 loads on pivot-row, scaled-column and lane-enable registers | at most 7, no register cloned (`doc/cloned_registers.rst`) | fanout check on the final netlist |
+| Placed cells | about 50,000 | 52,043 (no taps or fill) | routed cell report |
+| Outline | about 1.6:1, 53% starting utilization, frozen at RTL freeze | 1.60:1, 53.0% starting, 58.8% routed, die 27,833.8 um2 | floorplan report, sign-off goals |
+| Static IR drop | at most 3% per rail, 5 mW per SRAM | 1.97% on VDD (13.8 mV), 1.89% on VSS (estimate) | sign-off ir |
+| Power | (workload) | 65.8 mW on the sustained workload (estimate) | sign-off power |
+| Routing | signals on M1 to M7, power on M8 and M9 | routed clean, 0 router violations; DRC and LVS pass | sign-off routing, drc, lvs |
+| Scan | full scan, 16 chains | 16 chains (15 core, 1 cfg_clk), all shift correctly | scan shift simulation on the routed netlist |
+| Function | bit-exact against the reference model | bench, gate-level simulation, coverage (100% lines and branches), mutants (100% and 90%) pass | sign-off function checks |
 
-Run records are in `runs/`; `runs/signoff.csv` holds r07's figures.
+Run records are in `runs/`, with one table of every run in `runs/runs.rst`; `runs/signoff.csv` holds
+the figures of the last recorded sign-off run.
 
 Closed: every target above. Open, with no sign-off item failing:
 
-- IR drop has little margin (2.7% against 3%); the worst point is in the first SRAM channel.
-- r06 and r07 were built with 6 threads in scratch build folders; `make signoff` at its default of
-  4 threads has not been run end to end, so its layout may differ slightly from r07's.
-- Three mutants survive that no port-level test can catch (`doc/plan.rst`, Verification).
+- The units other than the SRAMs, the pins and the pass-through are placed where the placer puts them,
+  which differs from the plan's first-cut regions; regions holding the plan's arrangement missed setup by
+  672 ps at placement (`doc/plan.rst`, Floorplan; run x1).
+- Two mutants survive that are equivalent at the ports (`doc/plan.rst`, Verification).
 - The register port's reset rule relies on `clk` being several times faster than `cfg_clk`
   (`doc/interface.rst`, Resets).
+- Hold margin is smallest on the pass-through input, +7.3 ps at FF.
+- Sign-off's DRC deck covers 62 of the die's 308 windows; no timing of the block inside the chip has
+  been run (`doc/integration.rst`, Not run or not checked).
 
 ## Building and testing
 
@@ -69,13 +92,16 @@ It runs the model and schedule tests, the unit benches, the latency check, sign-
 bench, coverage and mutants checks, the flow through placement with the floorplan check, the early
 sign-off run on the placed DEF, the equivalence proof of the placed netlist against the RTL, the scan
 shift and four-state simulations on the placed netlist, and the SLVT and fanout checks, each own check
-with its self-test. It takes about 25 minutes.
+with its self-test. The function sign-off, the unit benches and the flow run as three groups side by
+side. On a clean checkout it passed 20 of 20 steps in about 7 minutes (commit 8fcaea7).
 
-`make signoff` rebuilds the block from the RTL to GDS and the hand-off views (`make views`: LEF,
-Liberty for SS, TT and FF, netlist, SPEF, SDC) and runs the whole sign-off and the own checks; it takes
-about 15 minutes to GDS and 26 more for sign-off, in up to 36 GB. Stage targets: `make synth`,
-`make place`, `make cts`, `make route`, `make finish`, `make gds`, `make picture`, `make picture-routed`,
-`make clock-report`, `make early`, `make equivalence`. `build/` holds every generated file; make it a
+`make signoff` rebuilds the block from the RTL to GDS, through the ECO stage on the routed database,
+and the hand-off views (`make views`: LEF, Liberty for SS, TT and FF, netlist, SPEF, SDC), and runs the
+whole sign-off and the own checks; it takes about 7 minutes to the views and 28 more for sign-off. Every
+layout stage runs on 8 threads, pinned in the Makefile, so a layout repeats exactly. Stage targets:
+`make synth`, `make place`, `make cts`, `make route`, `make eco`, `make finish`, `make gds`,
+`make views`, `make picture`, `make picture-routed`, `make clock-report`, `make early`,
+`make equivalence`. `build/` holds every generated file; make it a
 link to a cache folder if wanted.
 
 Tools needed: the sign-off command `signoff` (the project's sign-off: only SIGNOFF PASS is signed off),
@@ -97,5 +123,5 @@ platform files under `$FLOW_HOME`.
 | `tools/` | tool-specific make include, synthesis script, equivalence job |
 | `scripts/` | own checks, CI runner, layout picture |
 | `signoff/` | sign-off configuration, locked limits, pending list |
-| `doc/` | plan, interface, design review |
+| `doc/` | plan, interface, design review, integration notes, cloned-register list (generated) |
 | `runs/` | run table and records |
