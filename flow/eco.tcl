@@ -44,11 +44,13 @@ set misses [eco_misses]
 set before [cell_masters]
 
 if {![llength $misses]} {
-  # The routed database goes on unchanged: it is copied, so that the router's patches stay as written.
+  # The routed database goes on unchanged: it is copied, so that the router's patches stay as written. The
+  # copy keeps the routed database's date, so it is dated now, or make would take the stage as never done.
   set channel [open $changes_file w]
   puts $channel "no change: no setup, hold, slew, capacitance or fanout miss on the routed design's extracted wires"
   close $channel
   file copy -force $::env(BUILD_DIR)/route.odb $::env(BUILD_DIR)/eco.odb
+  file mtime $::env(BUILD_DIR)/eco.odb [clock seconds]
   exit
 }
 
