@@ -271,7 +271,8 @@ picture-routed: $(BUILD)/final.def
 # Brings every stage up to date through the GDS and the views, then runs the sign-off command and the
 # project's own checks, on the routed design where they take one. Every check runs; the target fails at the
 # end if any of them failed.
-# SIGNOFF_OPTIONS=--record writes the run's figures to runs/signoff.csv.
+# SIGNOFF_OPTIONS=--release applies sign-off's release bars. The figures in runs/signoff.csv are written by a
+# sign-off run of their own (--record) on the same build, because a release compares its figures with them.
 SIGNOFF_FAILED := $(BUILD)/signoff_failed.txt
 SIGNOFF_OPTIONS ?=
 

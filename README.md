@@ -32,8 +32,8 @@ The routed block of run r09, every cell in the colour of its unit (cell counts f
 ends in SIGNOFF PASS for `pue` (29 checks in both modes at every corner, the frozen outline among the
 goals; frozen, antenna, rebuilt, levels and faults do not apply), and every own check passes on its
 netlists. `signoff/pending` is empty. The release commit is rebuilt and signed off once more, with
-sign-off's release bars (`make signoff SIGNOFF_OPTIONS="--release --record"`), in run r10, whose record
-in `runs/` names it.
+sign-off's release bars (`make signoff SIGNOFF_OPTIONS=--release`), in run r11, whose record in `runs/`
+names it.
 
 **RTL freeze:** commit 34a4ea3. **Frozen outline:** die 210.384 x 132.300 um (27,833.8 um2), core
 208.224 x 130.140 um (27,098.3 um2), derived from the frozen RTL's synthesized area at 53% and 1.6:1
@@ -98,7 +98,9 @@ side. On a clean checkout it passed 20 of 20 steps in about 7 minutes (commit 8f
 `make signoff` rebuilds the block from the RTL to GDS, through the ECO stage on the routed database,
 and the hand-off views (`make views`: LEF, Liberty for SS, TT and FF, netlist, SPEF, SDC), and runs the
 whole sign-off and the own checks; it takes about 7 minutes to the views and 28 more for sign-off. Every
-layout stage runs on 8 threads, pinned in the Makefile, so a layout repeats exactly. Stage targets:
+layout stage runs on 8 threads, pinned in the Makefile, so a layout repeats exactly. A release runs
+`make signoff SIGNOFF_OPTIONS=--release`, and `signoff run signoff/pue.toml --record --out
+build/signoff/record` on the same build then writes its figures to `runs/signoff.csv`. Stage targets:
 `make synth`, `make place`, `make cts`, `make route`, `make eco`, `make finish`, `make gds`,
 `make views`, `make picture`, `make picture-routed`, `make clock-report`, `make early`,
 `make equivalence`. `build/` holds every generated file; make it a
