@@ -812,8 +812,9 @@ r03 to r05 built the clock trees, routing and the electrical repairs, and r06 to
 GDS and through the whole sign-off, which failed only on static IR drop. r07 added a supply strap along
 the core's north edge and passed the whole sign-off on a layout built in a scratch folder. r08 was the
 first ``make signoff`` from a clean checkout at the pinned thread count and passed. r09 added the ECO
-stage and the channel supply and passed from a clean checkout with every own check, and is the run the
-README's figures come from. Trial x1 tried placement regions for the units and judged the channel
+stage and the channel supply and passed from a clean checkout with every own check. r10 found that a
+release run must record its figures in a sign-off run of its own, and r11 signed off release 1.0 under
+the release bars with r09's layout and figures. Trial x1 tried placement regions for the units and judged the channel
 supply. The records are in ``runs/``. The Design review document lists which test or run covers each
 known fault.
 Figures marked as estimates above stay estimates.

@@ -140,3 +140,27 @@ area is the standard-cell area without the SRAMs. Each run has a record of its o
      - 52,043
      - 7,370
      - 0.588
+   * - :doc:`r10_release_candidate`
+     - 5cd84f9 (RTL frozen at 34a4ea3)
+     - 4
+     - GDS and own checks; sign-off refused ``--release`` with ``--record``
+     - +37.2 (DEF equal to r09's)
+     - 0
+     - +7.3 (DEF equal to r09's)
+     - 0
+     - 0
+     - 52,043
+     - 7,370
+     - 0.588
+   * - :doc:`r11_release`
+     - 69b5812, release 1.0 (RTL frozen at 34a4ea3)
+     - 4
+     - ``make signoff`` with release bars from a clean clone, SIGNOFF PASS, every own check passed
+     - +37.2
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 52,043
+     - 7,370
+     - 0.588

@@ -28,12 +28,12 @@ The routed block of run r09, every cell in the colour of its unit (cell counts f
 | Clock tree | black | 396 |
 | SRAMs | blue | 6 |
 
-**Release 1.0. Status: signed off.** `make signoff` from a clean checkout of commit eae0327, run r09,
-ends in SIGNOFF PASS for `pue` (29 checks in both modes at every corner, the frozen outline among the
-goals; frozen, antenna, rebuilt, levels and faults do not apply), and every own check passes on its
-netlists. `signoff/pending` is empty. The release commit is rebuilt and signed off once more, with
-sign-off's release bars (`make signoff SIGNOFF_OPTIONS=--release`), in run r11, whose record in `runs/`
-names it.
+**Release 1.0 (commit 69b5812). Status: signed off.** `make signoff SIGNOFF_OPTIONS=--release` from a
+clean checkout of the release commit, run r11, ends in SIGNOFF PASS for `pue` under sign-off's release
+bars (29 checks in both modes at every corner, the frozen outline among the goals; frozen, antenna,
+rebuilt, levels and faults do not apply), and every own check passes on its netlists. `signoff/pending`
+is empty. The figures below were first measured in run r09 (commit eae0327); r11 rebuilt the same
+layout, byte for byte in the final DEF, and gave the same figures.
 
 **RTL freeze:** commit 34a4ea3. **Frozen outline:** die 210.384 x 132.300 um (27,833.8 um2), core
 208.224 x 130.140 um (27,098.3 um2), derived from the frozen RTL's synthesized area at 53% and 1.6:1
@@ -41,9 +41,9 @@ names it.
 
 ## Targets and measured results
 
-Figures from run r09 (`make signoff`, commit eae0327, RTL 34a4ea3). Figures marked (estimate) rest on
-the SRAM's typical-only Liberty, which the constraints derate by 10% (0.90 early, 1.10 late) at every
-corner, or on the specification's 5 mW per SRAM.
+Figures from runs r09 (`make signoff`, commit eae0327) and r11 (release commit 69b5812), which agree,
+RTL 34a4ea3. Figures marked (estimate) rest on the SRAM's typical-only Liberty, which the constraints
+derate by 10% (0.90 early, 1.10 late) at every corner, or on the specification's 5 mW per SRAM.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
