@@ -36,4 +36,5 @@ so the README's table holds for the release:
 The own checks passed on the run's netlists: floorplan and clock report with their self-tests, scan shift
 (16 of 16 chains) and four-state simulation on ``final.v``, SLVT (6.5%), fanout (at most 7 loads, no
 copies) and latency (element update 8, pivot chain 20 cycles). A sign-off run of its own with
-``--record`` on the same build wrote ``runs/signoff.csv``.
+``--record`` on the same build (``signoff run signoff/pue.toml --record --out build/signoff/record``)
+passed with 28 checks (record not applicable in it) and wrote ``runs/signoff.csv``.

@@ -6,17 +6,17 @@ pue,bench_tone_cycles,68
 pue,bench_tone_cycles_1_line,68
 pue,bench_workload_end_ns,7632.5
 pue,bench_workload_start_ns,2736.5
-pue,cell_area_um2,7430.38
+pue,cell_area_um2,7370.06
 pue,core_area_um2,27098.3
 pue,die_area_um2,27833.8
 pue,excepted_endpoints,620
 pue,exceptions,22
-pue,hold_slack_ns,0.009822
+pue,hold_slack_ns,0.00725
 pue,max_delays_ns,16
 pue,period_ns,1
-pue,power_mw,66.2977
-pue,setup_slack_ns,0.055681
+pue,power_mw,65.7662
+pue,setup_slack_ns,0.037173
 pue,synth_cells,41740
 pue,timed_endpoints,32312
 pue,tone_slot_lane_cycles,272
-pue,wire_length_um,543406
+pue,wire_length_um,549783
