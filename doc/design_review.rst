@@ -115,9 +115,11 @@ lane count; the latency check also runs the whole block at two lanes on a three-
        is sized from the synthesized area at the chosen lane count. The placer is not fenced: at four
        lanes it puts lanes 2 and 3 east of the row and the column scaler and pivot unit in the south
        band under the middle and east pairs, with setup met. Regions holding the plan's arrangement
-       left the pivot unit's logic apart from its registers and missed setup by 672 ps at placement.
+       left the pivot unit's logic apart from its registers and missed setup by 672 ps at placement
+       (x1). Whole units in the regions met setup but broke the slew limit on 74 pins and raised the
+       drop to 2.63% (x2).
      - Trial placement r02 in ``runs/`` (picture, utilization 0.569, setup WNS +20 ps before the
-       clock tree); the unit-coloured picture of the signed-off run; run x1 (regions).
+       clock tree); the unit-coloured picture of the signed-off run; trials x1 and x2 (regions).
      - Covered
    * - DR-10
      - The growth allowance of 10 to 20% leaves out the SRAM input hold buffers (about 4,100), port

@@ -460,7 +460,11 @@ We tried to hold the plan's arrangement with placement regions for the registers
 column scaler (north-east) and of the lanes (south band). Only registers keep their unit's name after
 synthesis, so the logic between them stayed free. The placer packed the grouped registers against the
 regions' edges and spread the pivot unit's Newton-Raphson logic away from them, and placement ended
-672 ps short of the clock (run x1 in ``runs/``). The regions were taken out again.
+672 ps short of the clock (run x1 in ``runs/``). A second trial (x2) gave every cell the unit of the
+registers that reach it first through the signal nets and grouped whole units. Both units then stood
+where the table puts them and setup closed, but the crossbar's write data had to come from lanes up to
+90 um east of the first channel, 74 pins broke the slew limit at SS on those long nets, and the drop
+rose to 2.63% with the lanes packed under two pairs. We keep the placer's arrangement.
 
 In each SRAM pair the west macro is mirrored (MY) and the east macro is in N, so both pin edges face
 the channel between them. The row is 3 x (16.72 + 12 + 16.72) = 136.3 um wide.

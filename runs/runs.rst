@@ -164,3 +164,15 @@ area is the standard-cell area without the SRAMs. Each run has a record of its o
      - 52,043
      - 7,370
      - 0.588
+   * - :doc:`x2_unit_regions`
+     - 330cfdd with whole-unit regions, scratch folder
+     - 4
+     - GDS; sign-off slack, electrical, IR (FAIL on slew)
+     - +33.6
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 53,354
+     - 7,477
+     - 0.592

@@ -73,8 +73,9 @@ the figures of the last recorded sign-off run.
 Closed: every target above. Open, with no sign-off item failing:
 
 - The units other than the SRAMs, the pins and the pass-through are placed where the placer puts them,
-  which differs from the plan's first-cut regions; regions holding the plan's arrangement missed setup by
-  672 ps at placement (`doc/plan.rst`, Floorplan; run x1).
+  which differs from the plan's first-cut regions. Two trials of the plan's arrangement missed: register
+  regions by 672 ps of setup at placement (x1), and whole-unit regions on the slew limit at 74 pins with
+  2.63% of IR drop (x2) (`doc/plan.rst`, Floorplan).
 - Two mutants survive that are equivalent at the ports (`doc/plan.rst`, Verification).
 - The register port's reset rule relies on `clk` being several times faster than `cfg_clk`
   (`doc/interface.rst`, Resets).
