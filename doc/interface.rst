@@ -460,8 +460,16 @@ An access follows a four-phase handshake on ``cfg_clk``:
    for the next access at any time after ``cfg_ack`` has fallen, and the port captures it when idle.
 
 The time from ``cfg_req`` to ``cfg_ack`` depends on the crossing and is not fixed, so the host waits
-for ``cfg_ack``. Every access is performed exactly once, including one that meets a core reset (see
-Resets). A read returns the value of the register at the core cycle in which the access is performed.
+for ``cfg_ack``. A read returns the value of the register at the core cycle in which the access is
+performed. Every ``cfg_ack`` belongs to the access that the host is holding: it rises only after the
+core has performed the access whose fields the port captured from the host's current ``cfg_req``.
+
+The handshake makes no assumption on the ratio or phase of ``clk`` and ``cfg_clk``. Each direction
+crosses through a two-flop synchronizer, and no level that has crossed is taken back before the other
+side has answered it, except by a register port reset, after which the port waits for the core's
+answer described in Resets. The testbenches run the handshake at ``clk`` to ``cfg_clk`` frequency
+ratios of 5:1 (the specified 1.0 GHz and 200 MHz), 1:1 and 1:4, each with the phase of ``clk``
+moved across a whole cycle.
 
 
 Throughput and latency
@@ -513,11 +521,11 @@ control flop holds its reset value and the domain works normally.
      - Core reset (``rst_n``)
      - Register port reset (``cfg_rst_n``)
    * - What is reset
-     - Register file, engine, bank roles, loader and write-back counters, core half of the
-       register port. Every bank becomes free and no result is held.
+     - Register file, engine, bank roles, loader and write-back counters. Every bank becomes free and
+       no result is held.
      - Port handshake state, ``cfg_ack`` and the status outputs.
    * - What goes on
-     - Pass-through. Register port accesses wait.
+     - Pass-through, and the core half of the register port handshake. Register port accesses wait.
      - Everything in the core, including a running request and both streams. The register file
        keeps its contents.
    * - Streams
@@ -527,36 +535,86 @@ control flop holds its reset value and the domain works normally.
    * - Mid-traffic
      - Every batch being loaded, processed, waiting for write-back or being written back is lost. A
        batch partly sent on the output stream is cut off without ``tlast``.
-     - An access already captured is performed once by the core, but the host gets no ``cfg_ack``
-       for it. The status outputs are 0 while the port is reset.
+     - An access under way is given up. It is performed at most once, and the host gets no
+       ``cfg_ack`` for it. The status outputs are 0 while the port is reset.
    * - First cycle after
      - ``s_axis_tready`` and ``m_axis_tvalid`` are 0 and stay 0 until a new request loads or writes
        back a batch. A register access is performed and sees the reset values, so a START is refused
        with code 2 until the request registers have been written again.
-     - An access is performed normally. If the reset interrupted an access, the new one is captured
-       once the core's acknowledge of the old one has fallen. The status outputs are 0 in this cycle
-       and the next, and show the core flags again from the second edge after the reset.
+     - ``cfg_ack`` is 0. An access is captured once the port has flushed the handshake (below), and
+       then runs normally. The status outputs are 0 in this cycle and the next, and show the core
+       flags again from the second edge after the reset.
 
-A register access that is under way when the core reset starts completes exactly once:
+Core reset and the register port
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- If the core performed it before the reset, the host receives its ``cfg_ack``, and a read returns
-  the value read then. The core does not perform it again after the reset.
-- If the core had not performed it, it waits until the reset ends and is then performed on the reset
-  register file. A write that waits this way therefore takes effect after the reset.
-- While the core is in reset, the port does not acknowledge.
+The core half of the handshake is not reset. The core performs no access while it is in reset, so an
+access under way when the core reset starts completes exactly once:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Phase of the access at the core reset
+     - Outcome
+   * - Captured, not yet performed by the core
+     - Waits, and is performed in the first core cycle after the reset, on the reset register file. A
+       write that waits this way takes effect after the reset.
+   * - Performed, ``cfg_ack`` not yet high
+     - ``cfg_ack`` rises as usual, and a read returns the value read before the reset. The core does
+       not perform the access again.
+   * - ``cfg_ack`` high, or ``cfg_req`` already lowered
+     - The handshake ends as usual.
+   * - Captured during the reset
+     - Waits, and is performed in the first core cycle after the reset.
 
 A core reset does not reach the coefficient memory by itself. The chip must reset the coefficient
 memory's two stream ends with ``rst_n`` as well, so that they drop interrupted and queued transfers and
 restart at beat 0 of the next request. Otherwise the streams resume out of step with the block.
 
-A host that still holds ``cfg_req`` high when the register port reset ends has its access captured
-again and performed a second time.
+Register port reset and the handshake
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The rule that an access interrupted by a register port reset cannot complete the next one rests on
-the core clock being several times faster than ``cfg_clk``: the core's acknowledge of the interrupted
-access must rise and fall within the two ``cfg_clk`` cycles in which the port does not capture. At the
-specified 1.0 GHz and 200 MHz it does, and the register port's unit bench checks it there. With a much
-slower core clock an interrupted access could complete the next one unexecuted.
+The register port reset takes back the request level at once, so the core may or may not have taken
+the access before it sees the request fall. The port therefore captures nothing until it has flushed
+the handshake. The reset raises a flush level, which crosses into the core through its own
+synchronizer. The core performs no access while it sees the flush, and answers with a flush
+acknowledge once it sees the request low and its own acknowledge is low. The port lowers the flush
+when that answer has crossed back, and is idle when the answer has fallen again. The core's answer
+follows its acknowledge of the given-up access, so that acknowledge cannot complete a later access.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Phase of the access at the register port reset
+     - Outcome
+   * - Captured, not yet performed by the core
+     - Performed at most once: either the core had already taken the request through its
+       synchronizer, or the access is dropped. No ``cfg_ack``.
+   * - Performed, ``cfg_ack`` not yet high
+     - Performed once. No ``cfg_ack``, and a read's data is dropped.
+   * - ``cfg_ack`` high
+     - ``cfg_ack`` falls in the cycle after the first edge that samples ``cfg_rst_n`` low.
+   * - ``cfg_req`` already lowered
+     - Nothing is left of the access.
+   * - ``cfg_req`` raised during the reset
+     - Not captured while the port is reset.
+
+Reads have no side effects, so a read that is given up changes nothing. A write that is given up may
+or may not have taken effect, and the host must write it again. A host that still holds ``cfg_req``
+high when the reset ends has its access captured after the flush and performed, so a write given up
+this way can take effect twice.
+
+The flush is under way from the reset on and ends after two crossings in each direction. When the
+reset lasts long enough for the flush acknowledge to cross back during it, the port is idle at most
+four ``cfg_clk`` cycles and three ``clk`` cycles after the first cycle after the reset. A host request
+raised earlier waits, with ``cfg_ack`` low. A core reset does not stop the flush, because the core's
+half of the handshake is not reset.
+
+When both resets are applied together, as at power-up, every flop of the handshake reaches its
+reset value or follows one within two cycles of its own clock, and the port is idle after the flush.
+Both clocks must run during the resets.
 
 
 Where requests meet
@@ -593,5 +651,8 @@ Where requests meet
      - The engine waits between slots once no bank is free. No data is lost.
    * - Register access during a core reset
      - Waits and is performed after the reset (see Resets).
+   * - Register access during a register port reset
+     - Given up, and performed at most once (see Resets). The next access is captured after the
+       port's flush.
    * - Core reset during a request
      - The request ends without done. Busy, error and every count read 0 afterwards.
