@@ -269,8 +269,8 @@ picture-routed: $(BUILD)/final.def
 
 # SIGN-OFF
 # Brings every stage up to date through the GDS and the views, then runs the sign-off command and the
-# project's own checks, on the routed design where they take one. Every check runs; the target fails at the
-# end if any of them failed.
+# project's own checks, on the routed design where they take one, for release 1.0 and then for its ECO.
+# Every check runs; the target fails at the end if any of them failed.
 # SIGNOFF_OPTIONS=--release applies sign-off's release bars. The figures in runs/signoff.csv are written by a
 # sign-off run of their own (--record) on the same build, because a release compares its figures with them.
 SIGNOFF_FAILED := $(BUILD)/signoff_failed.txt
@@ -286,8 +286,9 @@ signoff: $(BUILD)/final.gds views
 	python3 scripts/check_fanout.py --before $(BUILD)/synth.v --after $(BUILD)/final.v \
 	  --list $(BUILD)/cloned_registers.rst || echo fanout >> $(SIGNOFF_FAILED)
 	tests/latency/run.sh $(BUILD)/latency || echo latency >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory eco-signoff || echo eco >> $(SIGNOFF_FAILED)
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: failed: $$(tr '\n' ' ' < $(SIGNOFF_FAILED))"; exit 1; fi
-	@echo "signoff: the sign-off command and every own check passed"
+	@echo "signoff: the sign-off command and every own check passed, on release 1.0 and on the ECO"
 
 clean:
 	rm -rf $(BUILD)
@@ -324,3 +325,152 @@ xprop: $(XPROP_NETLIST)
 # The check must fail on a copy of the RTL whose m_axis_tvalid flop has no reset.
 xprop-test:
 	$(CHECK_ENV) python3 tests/xprop/run.py --self-test --lanes $(LANES) --build $(BUILD)/xprop
+
+# FUNCTIONAL ECO
+# Release 1.1 is an ECO on release 1.0's final database. The RTL, constraint and test changes are patches in
+# eco/, applied to a copy of the sources in the ECO's build folder, so the targets above still build 1.0.
+ECO := build/pue_eco
+ECO_SRC := $(ECO)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_COPIED := rtl constraints tb tests sim tools model design.json
+ECO_RTL := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_FILES))
+ECO_SDC := $(ECO_SRC)/constraints/pue.sdc
+ECO_SHIFT_SDC := $(ECO_SRC)/constraints/pue_shift.sdc
+# Margins of the ECO's repair over the flow's extraction. Run r11's extraction record measured the gap to
+# sign-off's at up to 4.2 ps of hold (3.9 ps at FF with the port offset) and 2.6% of the slew limit.
+ECO_HOLD_MARGIN ?= 10
+ECO_SLEW_MARGIN ?= 10
+ECO_ENV = BUILD_DIR=$(ECO) SDC_FILE=$(ECO_SDC) SHIFT_SDC_FILE=$(ECO_SHIFT_SDC)
+
+.PHONY: eco-sources eco-synth eco-patch eco-layout eco-finish eco-gds eco-views eco-signoff
+
+eco-sources: $(ECO_SRC)/patched
+
+$(ECO)/sources.key: FORCE
+	$(call stamp,$(ECO_PATCHES) $(shell find $(ECO_COPIED) -type f -not -name '*.pyc' | sort),$(ECO_COPIED))
+
+$(ECO_SRC)/patched: $(ECO)/sources.key
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r $(ECO_COPIED) $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch < $$patch; done
+	touch $@
+
+# Synthesis of the patched RTL with the release's own script.
+eco-synth: $(ECO)/synth.v
+
+$(ECO)/synth.key: $(ECO_SRC)/patched FORCE
+	$(call stamp,$(ECO)/sources.key $(SYNTH_SCRIPT) tools/tools.mk,$(LANES) $(LIB_FILES))
+
+$(ECO)/synth.v: $(ECO)/synth.key
+	rm -rf $(ECO)/synth_stages
+	NETLIST=$@ STAGES_DIR=$(ECO)/synth_stages REPORT_DIR=$(ECO) RTL_FILES="$(ECO_RTL)" SDC_FILE=$(ECO_SDC) \
+	  /usr/bin/time -f 'synth %e s' -a -o $(ECO)/times.txt $(SYNTH) > $(ECO)/synth.log 2>&1 \
+	  || { tail -20 $(ECO)/synth.log; exit 1; }
+	cat $(ECO)/synth_cells.rpt
+
+# The patch: the changed registers' cones, taken from the new synthesis into the routed netlist.
+eco-patch: $(ECO)/patch.tcl
+
+$(ECO)/patch.key: $(ECO)/synth.v $(BUILD)/final.def FORCE
+	$(call stamp,$(ECO)/synth.v $(BUILD)/synth.v $(BUILD)/final.v $(BUILD)/final.def $(BUILD)/scan_chains.rpt eco/cone_patch.py,$(LIB_FILES))
+
+$(ECO)/patch.tcl: $(ECO)/patch.key
+	python3 eco/cone_patch.py --old $(BUILD)/synth.v --new $(ECO)/synth.v --routed $(BUILD)/final.v \
+	  --routed-def $(BUILD)/final.def --chains $(BUILD)/scan_chains.rpt --libraries $(LIB_FILES) \
+	  --tcl $@ --chains-out $(ECO)/scan_chains.rpt --report $(ECO)/patch.rpt > $(ECO)/patch.log 2>&1 \
+	  || { tail -5 $(ECO)/patch.log; exit 1; }
+	tail -1 $(ECO)/patch.log
+
+# The layout change on the routed database: new cells placed, touched nets routed, repair, change list.
+eco-layout: $(ECO)/eco.odb
+
+$(ECO)/eco.key: $(ECO)/patch.tcl FORCE
+	$(call stamp,$(BUILD)/final.odb $(ECO)/patch.tcl eco/eco.tcl $(ECO_SDC) $(ECO_SHIFT_SDC) $(STAGE_INPUTS),$(LIB_FILES_FAST) $(ECO_HOLD_MARGIN) $(ECO_SLEW_MARGIN))
+
+$(ECO)/eco.odb: $(ECO)/eco.key
+	$(ECO_ENV) ECO_START=$(BUILD)/final.odb ECO_PATCH=$(ECO)/patch.tcl ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	  ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) /usr/bin/time -f 'eco %e s' -a -o $(ECO)/times.txt $(PNR) eco/eco.tcl \
+	  > $(ECO)/eco.log 2>&1 || { tail -20 $(ECO)/eco.log; exit 1; }
+	cat $(ECO)/eco.rpt; tail -1 $(ECO)/eco_changes.rpt
+
+# Fill, outputs, GDS and views, with the release's own scripts.
+eco-finish: $(ECO)/final.def
+
+$(ECO)/finish.key: $(ECO)/eco.odb FORCE
+	$(call stamp,$< flow/finish.tcl $(ECO_SDC) $(ECO_SHIFT_SDC) $(STAGE_INPUTS),$(LIB_FILES_FAST))
+
+$(ECO)/final.def: $(ECO)/finish.key
+	$(ECO_ENV) /usr/bin/time -f 'finish %e s' -a -o $(ECO)/times.txt $(PNR) flow/finish.tcl > $(ECO)/finish.log 2>&1 \
+	  || { tail -20 $(ECO)/finish.log; exit 1; }
+	cat $(ECO)/final.rpt $(ECO)/final_cells.rpt
+
+$(ECO)/final.odb $(ECO)/final.v $(ECO)/final.sdc: $(ECO)/final.def ;
+
+eco-gds: $(ECO)/final.gds
+
+$(ECO)/gds.key: $(ECO)/final.def FORCE
+	$(call stamp,$< flow/gds.py,)
+
+$(ECO)/final.gds: $(ECO)/gds.key
+	$(PYTHON_EXE) flow/gds.py $(ECO)/final.def $@ $(TOP) > $(ECO)/gds.log 2>&1 || { tail -20 $(ECO)/gds.log; exit 1; }
+	tail -1 $(ECO)/gds.log
+
+ECO_VIEW_FILES := $(foreach corner,$(VIEW_CORNERS),$(ECO)/views/$(TOP)_$(corner).lib)
+
+eco-views: $(ECO_VIEW_FILES) $(ECO)/final.gds
+
+$(ECO)/views.key: $(ECO)/final.def FORCE
+	$(call stamp,$(ECO)/final.odb flow/views.tcl $(ECO_SDC) $(ECO_SHIFT_SDC) $(STAGE_INPUTS),$(LIB_FILES_TYPICAL) $(LIB_FILES_FAST))
+
+$(ECO)/views/$(TOP)_%.lib: $(ECO)/views.key
+	$(ECO_ENV) VIEW_CORNER=$* $(PNR) flow/views.tcl > $(ECO)/views_$*.log 2>&1 || { tail -20 $(ECO)/views_$*.log; exit 1; }
+
+# The ECO's final netlist against the patched RTL. The checker refuses paths through links.
+.PHONY: eco-equivalence
+eco-equivalence: $(ECO)/final.def
+	BUILD_DIR=$(ECO) RTL_FILES="$(ECO_RTL)" $(EQ_RUN) $(ECO)/final.odb $(realpath $(ECO))/equivalence
+
+# Sign-off of the ECO's configuration and the project's own checks on its netlists. The copied sources hold
+# the patched RTL and tests, so the checks run from there.
+ECO_FAILED := $(ECO)/signoff_failed.txt
+ECO_CHECK_ENV := SIM_RUN=tools/simulate.sh
+
+eco-signoff: $(ECO)/final.gds eco-views
+	rm -f $(ECO_FAILED)
+	signoff run signoff/$(TOP)_eco.toml --out build/signoff/$(TOP)_eco $(SIGNOFF_OPTIONS) || echo sign-off >> $(ECO_FAILED)
+	CHECK_DEF=$(ECO)/final.def openroad -no_init -exit scripts/check_floorplan.tcl > $(ECO)/check_floorplan.log 2>&1 \
+	  && tail -2 $(ECO)/check_floorplan.log || { grep -E '^(FAIL|Error)' $(ECO)/check_floorplan.log; echo floorplan >> $(ECO_FAILED); }
+	$(MAKE) --no-print-directory clock-report BUILD=$(ECO) CLOCK_DB=$(ECO)/final.odb SDC=$(ECO_SDC) SHIFT_SDC=$(ECO_SHIFT_SDC) \
+	  || echo clock-report >> $(ECO_FAILED)
+	cd $(ECO_SRC) && $(ECO_CHECK_ENV) python3 tests/scan/run.py $(abspath $(ECO))/final.v --chains $(abspath $(ECO))/scan_chains.rpt \
+	  --build $(abspath $(ECO))/scan_shift || echo scan-shift >> $(abspath $(ECO_FAILED))
+	cd $(ECO_SRC) && $(ECO_CHECK_ENV) python3 tests/xprop/run.py --netlist $(abspath $(ECO))/final.v --lanes $(LANES) \
+	  --build $(abspath $(ECO))/xprop || echo xprop >> $(abspath $(ECO_FAILED))
+	python3 scripts/check_slvt.py $(ECO)/final.def || echo slvt >> $(ECO_FAILED)
+	python3 scripts/check_fanout.py --before $(ECO)/synth.v --after $(ECO)/final.v \
+	  --list $(ECO)/cloned_registers.rst || echo fanout >> $(ECO_FAILED)
+	cd $(ECO_SRC) && tests/latency/run.sh $(abspath $(ECO))/latency || echo latency >> $(abspath $(ECO_FAILED))
+	$(MAKE) --no-print-directory eco-equivalence || echo equivalence >> $(ECO_FAILED)
+	@if [ -s $(ECO_FAILED) ]; then echo "eco-signoff: failed: $$(tr '\n' ' ' < $(ECO_FAILED))"; exit 1; fi
+	@echo "eco-signoff: the sign-off command and every own check passed on the ECO"
+
+# The list of start cells that the ECO changes, for its sign-off configuration, from the change list.
+.PHONY: eco-frozen
+eco-frozen: $(ECO)/eco.odb
+	python3 eco/frozen_except.py $(ECO)/eco_changes.rpt signoff/$(TOP)_eco_frozen.toml
+
+# Hold and slew of release 1.0's routed design on the flow's extraction and on sign-off's, for the ECO's
+# margins. EXTRACTION_RUN is a sign-off run on the same build.
+EXTRACTION_RUN ?= build/signoff/$(TOP)
+EXTRACTION_ENV = EXTRACTION_DATABASE=$(BUILD)/final.odb
+
+.PHONY: extraction-difference
+extraction-difference: $(BUILD)/final.def
+	$(EXTRACTION_ENV) SLOW_SPEF=$(BUILD)/final.spef FAST_SPEF=$(BUILD)/final.spef TIMING_REPORT=$(BUILD)/extraction_flow.rpt \
+	  $(PNR) scripts/extraction_difference.tcl > $(BUILD)/extraction_flow.log 2>&1 || { tail -5 $(BUILD)/extraction_flow.log; exit 1; }
+	$(EXTRACTION_ENV) SLOW_SPEF=$(EXTRACTION_RUN)/parasitics/SS.spef FAST_SPEF=$(EXTRACTION_RUN)/parasitics/FF.spef \
+	  TIMING_REPORT=$(BUILD)/extraction_signoff.rpt $(PNR) scripts/extraction_difference.tcl \
+	  > $(BUILD)/extraction_signoff.log 2>&1 || { tail -5 $(BUILD)/extraction_signoff.log; exit 1; }
+	python3 scripts/extraction_difference.py $(BUILD)/extraction_flow.rpt $(BUILD)/extraction_signoff.rpt \
+	  --signoff-timing $(EXTRACTION_RUN)/timing
