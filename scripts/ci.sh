@@ -51,8 +51,8 @@ own() {
 }
 
 # GROUPS
-# Three groups share nothing but the checkout and run side by side: the sign-off of the function, the model and
-# unit benches, and the flow with the checks on its placed netlist. Each group's steps run in order.
+# Four groups share nothing but the checkout and run side by side: the sign-off of the function, the model and
+# unit benches, the flow with the checks on its placed netlist, and the ECO. Each group's steps run in order.
 function_group() {
   step "function" signoff run signoff/pue.toml --only lock,design,bench,coverage,mutants --out build/signoff/function
 }
@@ -82,12 +82,22 @@ flow_group() {
   own "fanout" python3 scripts/check_fanout.py --before build/pue/synth.v --after build/pue/place.def
 }
 
+# The ECO of release 1.1: its patched sources, the sign-off of their function, their unit benches and the
+# constraints on the patched synthesis. The layout patch needs the routed release and runs in make signoff.
+eco_group() {
+  step "eco sources" make eco-sources
+  step "eco function" signoff run signoff/pue_eco.toml --only lock,design,bench,coverage,mutants --out build/signoff/eco_function
+  step "eco unit benches" build/pue_eco/src/tests/unit/run.sh build/eco_unit
+  step "eco synthesis" make eco-synth
+  step "eco early" signoff run signoff/pue_eco.toml --early build/pue_eco/synth.v --out build/signoff/eco_early
+}
+
 start=$SECONDS
-for group in function unit flow; do
+for group in function unit flow eco; do
   ${group}_group > $log/group_$group.txt 2>&1 &
 done
 wait
-for group in function unit flow; do
+for group in function unit flow eco; do
   cat $log/group_$group.txt
 done
 
