@@ -342,7 +342,7 @@ ECO_HOLD_MARGIN ?= 10
 ECO_SLEW_MARGIN ?= 10
 ECO_ENV = BUILD_DIR=$(ECO) SDC_FILE=$(ECO_SDC) SHIFT_SDC_FILE=$(ECO_SHIFT_SDC)
 
-.PHONY: eco-sources eco-synth eco-patch eco-layout eco-finish eco-gds eco-views eco-signoff
+.PHONY: eco-sources eco-synth eco-patch eco-layout eco-finish eco-gds eco-views eco-signoff eco-checks
 
 eco-sources: $(ECO_SRC)/patched
 
@@ -439,21 +439,30 @@ ECO_CHECK_ENV := SIM_RUN=tools/simulate.sh
 eco-signoff: $(ECO)/final.gds eco-views
 	rm -f $(ECO_FAILED)
 	signoff run signoff/$(TOP)_eco.toml --out build/signoff/$(TOP)_eco $(SIGNOFF_OPTIONS) || echo sign-off >> $(ECO_FAILED)
-	CHECK_DEF=$(ECO)/final.def openroad -no_init -exit scripts/check_floorplan.tcl > $(ECO)/check_floorplan.log 2>&1 \
-	  && tail -2 $(ECO)/check_floorplan.log || { grep -E '^(FAIL|Error)' $(ECO)/check_floorplan.log; echo floorplan >> $(ECO_FAILED); }
-	$(MAKE) --no-print-directory clock-report BUILD=$(ECO) CLOCK_DB=$(ECO)/final.odb SDC=$(ECO_SDC) SHIFT_SDC=$(ECO_SHIFT_SDC) \
-	  || echo clock-report >> $(ECO_FAILED)
-	cd $(ECO_SRC) && $(ECO_CHECK_ENV) python3 tests/scan/run.py $(abspath $(ECO))/final.v --chains $(abspath $(ECO))/scan_chains.rpt \
-	  --build $(abspath $(ECO))/scan_shift || echo scan-shift >> $(abspath $(ECO_FAILED))
-	cd $(ECO_SRC) && $(ECO_CHECK_ENV) python3 tests/xprop/run.py --netlist $(abspath $(ECO))/final.v --lanes $(LANES) \
-	  --build $(abspath $(ECO))/xprop || echo xprop >> $(abspath $(ECO_FAILED))
-	python3 scripts/check_slvt.py $(ECO)/final.def || echo slvt >> $(ECO_FAILED)
-	python3 scripts/check_fanout.py --before $(ECO)/synth.v --after $(ECO)/final.v \
-	  --list $(ECO)/cloned_registers.rst || echo fanout >> $(ECO_FAILED)
-	cd $(ECO_SRC) && tests/latency/run.sh $(abspath $(ECO))/latency || echo latency >> $(abspath $(ECO_FAILED))
-	$(MAKE) --no-print-directory eco-equivalence || echo equivalence >> $(ECO_FAILED)
+	$(MAKE) --no-print-directory eco-checks || echo own-checks >> $(ECO_FAILED)
 	@if [ -s $(ECO_FAILED) ]; then echo "eco-signoff: failed: $$(tr '\n' ' ' < $(ECO_FAILED))"; exit 1; fi
 	@echo "eco-signoff: the sign-off command and every own check passed on the ECO"
+
+# Every own check runs; the target fails at the end if any of them failed.
+ECO_CHECKS_FAILED := $(ECO)/checks_failed.txt
+
+eco-checks: $(ECO)/final.def
+	rm -f $(ECO_CHECKS_FAILED)
+	CHECK_DEF=$(ECO)/final.def openroad -no_init -exit scripts/check_floorplan.tcl > $(ECO)/check_floorplan.log 2>&1 \
+	  && tail -2 $(ECO)/check_floorplan.log || { grep -E '^(FAIL|Error)' $(ECO)/check_floorplan.log; echo floorplan >> $(ECO_CHECKS_FAILED); }
+	$(ECO_ENV) CLOCK_DB=$(ECO)/final.odb CLOCK_REPORT=$(ECO)/clock.rpt $(PNR) scripts/clock_report.tcl \
+	  > $(ECO)/clock_report.log 2>&1 && cat $(ECO)/clock.rpt || { tail -5 $(ECO)/clock_report.log; echo clock-report >> $(ECO_CHECKS_FAILED); }
+	cd $(ECO_SRC) && $(ECO_CHECK_ENV) python3 tests/scan/run.py $(abspath $(ECO))/final.v --chains $(abspath $(ECO))/scan_chains.rpt \
+	  --build $(abspath $(ECO))/scan_shift || echo scan-shift >> $(abspath $(ECO_CHECKS_FAILED))
+	cd $(ECO_SRC) && $(ECO_CHECK_ENV) python3 tests/xprop/run.py --netlist $(abspath $(ECO))/final.v --lanes $(LANES) \
+	  --build $(abspath $(ECO))/xprop || echo xprop >> $(abspath $(ECO_CHECKS_FAILED))
+	python3 scripts/check_slvt.py $(ECO)/final.def || echo slvt >> $(ECO_CHECKS_FAILED)
+	python3 scripts/check_fanout.py --before $(ECO)/synth.v --after $(ECO)/final.v \
+	  --list $(ECO)/cloned_registers.rst || echo fanout >> $(ECO_CHECKS_FAILED)
+	cd $(ECO_SRC) && tests/latency/run.sh $(abspath $(ECO))/latency || echo latency >> $(abspath $(ECO_CHECKS_FAILED))
+	$(MAKE) --no-print-directory eco-equivalence || echo equivalence >> $(ECO_CHECKS_FAILED)
+	@if [ -s $(ECO_CHECKS_FAILED) ]; then echo "eco-checks: failed: $$(tr '\n' ' ' < $(ECO_CHECKS_FAILED))"; exit 1; fi
+	@echo "eco-checks: every own check passed on the ECO's netlists"
 
 # The list of start cells that the ECO changes, for its sign-off configuration, from the change list.
 .PHONY: eco-frozen

@@ -45,11 +45,13 @@ proc microns {value} {
 }
 
 # UTILIZATION
+# Fill counts as free space, so the check reads the same on a placed and on a finished DEF.
 set core [$block getCoreArea]
 set used_area 0.0
 set srams {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[string match FILLER* [$master getName]]} continue
   set used_area [expr {$used_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
   if {[$master getName] eq $sram_master} {
     lappend srams $inst
@@ -130,7 +132,7 @@ foreach {name region} $regions {
   }
   set cell_area 0.0
   foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
+    if {![[$inst getMaster] isBlock] && ![string match FILLER* [[$inst getMaster] getName]]} {
       set cell_area [expr {$cell_area + [overlap [$inst getBBox] $region]}]
     }
   }
@@ -181,18 +183,25 @@ foreach range [list $signal_layers $clock_layers] {
     }
   }
 }
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-  set wire [$net getWire]
-  if {$wire eq "NULL"} continue
-  foreach shape [$wire getShapes] {
-    set level [[$shape getTechLayer] getRoutingLevel]
-    if {$level > 7} {
-      fail "[$net getName] is routed on [[$shape getTechLayer] getName]"
-      break
+# The database's wires have no shape list in Tcl, so the routed layers are read from the DEF's NETS section.
+set channel [open $def_file]
+set text [read $channel]
+close $channel
+set start [string first "\nNETS " $text]
+set end [string first "\nEND NETS" $text]
+if {$start >= 0 && $end > $start} {
+  set routed_layers {}
+  foreach {match layer} [regexp -all -inline {(?:ROUTED|NEW) +(\S+)} [string range $text $start $end]] {
+    dict incr routed_layers $layer
+  }
+  dict for {layer count} $routed_layers {
+    set level [[$tech findLayer $layer] getRoutingLevel]
+    if {$level < 1 || $level > 7} {
+      fail "$count signal wire segments on $layer"
     }
   }
 }
+unset text
 
 # SCAN CHAINS
 # Chains are traced from each scan_in through the scan input and QN of every register, past any buffers or
