@@ -61,7 +61,10 @@
       "+test=backpressure +seed=4",
       "+test=reset_core +seed=5 +cfg_period_ns=5.014",
       "+test=reset_cfg +seed=6 +cfg_period_ns=4.990",
-      "+test=errors +seed=7"
+      "+test=errors +seed=7",
+      "+test=cfg_handshake +seed=11 +cfg_period_ns=5.014 +cfg_phase_ns=0.31 +passes=4",
+      "+test=cfg_handshake +seed=12 +cfg_period_ns=1.008 +cfg_phase_ns=0.43 +passes=6",
+      "+test=cfg_handshake +seed=13 +cfg_period_ns=0.252 +cfg_phase_ns=0.61 +passes=4"
     ]
   },
   "spec": "doc/plan.rst",
