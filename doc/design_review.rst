@@ -203,3 +203,75 @@ lane count; the latency check also runs the whole block at two lanes on a three-
      - Bench ``test=reuse``: requests with SOURCE = finished naming results beyond the two most
        recent are accepted or refused by the rule; the mutant analysis catches the mutant.
      - Covered
+
+
+Register port ECO
+-----------------
+
+The register port of release 1.0 let an acknowledge complete an access that was not its own after a
+register port reset. The change that release 1.1 makes as an ECO was reviewed before its RTL, by working
+the handshake by hand through a reset of either clock at each phase of an access, at ``clk`` to
+``cfg_clk`` ratios of 5:1, 1:1 and 1:4. Rows ER-1 to ER-5 came from the review of the change's plan, and
+the rows after them from the review of the proposed handshake against the Interface document. The unit
+bench named below is the register port's (``tests/unit/pue_regs_tb.sv`` as patched by
+``eco/register_port_tests.patch``), and ``test=cfg_handshake`` is the top-level bench's run at the three
+ratios.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 27 9 30 20 8
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+     - Status
+   * - ER-1
+     - After a register port reset, access B is completed by access A's acknowledge. At 1:4 B is never
+       performed and a read returns A's data. At 1:1 every later access is completed by the acknowledge
+       of the one before. At 5:1, with the reset at A's capture edge, ``cfg_rdata`` is right only by 1 to
+       3 ns.
+     - Serious
+     - The reset raises a flush, and the port captures nothing until the core has answered it with its
+       request and acknowledge low. Every ``cfg_ack`` then belongs to the access that the host holds.
+     - Unit bench at the three ratios, 16 phases each, several accesses after every reset, writes read
+       back and reads against a register model. ``test=cfg_handshake`` at the three ratios. Release 1.0
+       fails both (r13).
+     - Covered
+   * - ER-2
+     - At 1:4, a register port reset sampled at A's capture edge leaves the request high for one
+       ``cfg_clk`` cycle with no ``clk`` edge in it, so A is lost with no ``cfg_ack``.
+     - Serious
+     - The Interface document states that an access given up by a register port reset is performed at
+       most once and gets no ``cfg_ack``. The next access is captured only after the flush, so none is
+       lost.
+     - Unit bench at every phase and ratio: every access the host holds is acknowledged within a bound,
+       and a given-up write takes effect at most once.
+     - Covered
+   * - ER-3
+     - Fixed periods keep one phase for a whole run, so a design that still loses an access can pass.
+       The crossing check does not judge pulse width, data stability or reset-domain crossings.
+     - Serious
+     - The resets are put on every ``cfg_clk`` edge from capture to idle, and the phase of ``clk`` is
+       moved across a whole cycle (16 steps in the unit bench, periods just off the ratio in the
+       top-level runs, which fail when the resets miss an eighth of the phase).
+     - Unit bench and ``test=cfg_handshake``.
+     - Covered
+   * - ER-4
+     - Timing repair upsizes a start cell beside the port and legalization moves it, and the router
+       moves neighbouring wires, so a ``[frozen]`` placement and a rerouted-nets goal set from the patch
+       alone fail.
+     - Medium
+     - Every start cell is locked during legalization and held (do-not-touch) during repair. The goals
+       are set from the first ECO rounds, the rerouted nets with the 104 neighbours that the router moved.
+     - Frozen figures against their goals in r13 and in the release run.
+     - Covered
+   * - ER-5
+     - The plan released nothing if the ECO missed a ``[frozen]`` goal, against the specification's rule
+       for a target missed by three attempts.
+     - Medium
+     - A missed target stays in ``signoff/pending`` with its best figure and cause, and the release goes
+       on from the best routed database, with the README saying that it is not signed off.
+     - README and ``signoff/pending`` of release 1.1.
+     - Covered

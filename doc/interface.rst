@@ -612,9 +612,13 @@ four ``cfg_clk`` cycles and three ``clk`` cycles after the first cycle after the
 raised earlier waits, with ``cfg_ack`` low. A core reset does not stop the flush, because the core's
 half of the handshake is not reset.
 
-When both resets are applied together, as at power-up, every flop of the handshake reaches its
-reset value or follows one within two cycles of its own clock, and the port is idle after the flush.
-Both clocks must run during the resets.
+At power-up the handshake flops of both domains start in any state, and the core half has no reset of
+its own. Both resets must therefore be held low together, with both clocks running, for at least eight
+cycles of the slower clock. The register port reset then clears the request before the core reset ends,
+the core half settles to idle, and the flush acknowledge that the port sees at the end of its reset is
+the core's answer and not a value left from power-up. A shorter power-up reset can let the core perform
+an access that nobody requested, or let the port take a power-up value for the flush answer. Once both
+domains have been through such a reset, either reset alone may be of any length.
 
 
 Where requests meet

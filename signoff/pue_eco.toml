@@ -45,3 +45,31 @@ from = ["u_regs.read_data"]
 to = ["u_regs.cfg_rdata"]
 reason = "The core holds its read data while its acknowledge is high; cfg_rdata loads it only when the synchronized acknowledge rises"
 
+
+# ECO TARGETS
+# Set from the patch (build/pue_eco/patch.rpt) and the first ECO round (build/pue_eco/eco_changes.rpt).
+# The patch adds 66 gates of the changed cones and 7 flops, and the repair on the new logic adds 2 slew
+# buffers.
+[[goal]]
+figure = "cells_added"
+max = 75
+
+# The 89 gates of the old cones that the patch leaves without loads.
+[[goal]]
+figure = "cells_removed"
+max = 89
+
+# Every start cell is locked and held while the new cells are placed and repaired.
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+# 191 nets whose pins the patch and the repair changed, and 104 neighbouring nets whose wires the
+# detailed router moved to make room, out of about 57,000.
+[[goal]]
+figure = "nets_rerouted"
+max = 295
