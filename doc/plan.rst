@@ -388,6 +388,10 @@ and hold at SS and FF. The two clocks are asynchronous and cross only in the reg
   core's held read data only after the synchronized acknowledge, and the core holds that data until
   the request falls.
 - Busy, done and small pivot seen each cross through their own ``pue_sync``.
+- From release 1.1, a register port reset raises a flush level that crosses into the core through a
+  ``pue_sync``, and the core's flush acknowledge returns through another. The port captures nothing
+  between the reset and the fall of that acknowledge, so no acknowledge of an access that the reset gave
+  up can complete a later one, at any ratio of the two clocks (the Interface document, section Resets).
 
 The ``clk`` tree has a gated branch for each lane, enabled while the lane has an operand load or a
 valid stage, and one for each SRAM, enabled by the bank's ``ce``. Every gate is an
@@ -763,9 +767,11 @@ The top-level testbench (``tb/pue_tb.sv``) is written from the specification and
 document and checks every result beat against the cases that the reference model generates
 (``tests/gen_cases.py``). Its nine runs are the sustained workload, random line orders with saturation
 and small pivots, further idling from held results, bank reuse, backpressure, each reset alone at every
-phase, and register and request errors. Unit benches check each arithmetic unit bit for bit against the
-model and each port unit at full rate, under backpressure and through resets. Own checks cover what
-sign-off does not measure: the pivot chain and element update latency at the SRAM pins
+phase, and register and request errors. Release 1.1 adds three runs of the register-port handshake at ``clk``
+to ``cfg_clk`` ratios of 5:1, 1:1 and 1:4, and the register port's unit bench sweeps the same ratios at
+16 phases each, with a reset on every edge of an access (``eco/register_port_tests.patch``). Unit
+benches check each arithmetic unit bit for bit against the model and each port unit at full rate,
+under backpressure and through resets. Own checks cover what sign-off does not measure: the pivot chain and element update latency at the SRAM pins
 (``tests/latency``), the SLVT share and the fanout of the operand registers (``scripts/``), the scan
 shift through every chain and a four-state simulation after reset (``tests/scan``, ``tests/xprop``).
 
