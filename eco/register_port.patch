@@ -30,14 +30,17 @@
    assign complete = request & ~acknowledged & ack_seen;
    assign retire = acknowledged & ~cfg_req;
  
-@@ -104,6 +109,23 @@
+@@ -104,6 +109,26 @@
      end
    end
  
 +  // FLUSH
++  // A cfg reset raises the flush from idle and holds it, but never cuts a drain short. The request has
++  // stayed low since that drain's flush rose, and a flush raised again before the core has answered its
++  // fall would let the old answer end the new flush.
 +  always_ff @(posedge cfg_clk) begin
 +    if (cfg_reset) begin
-+      flush <= 1'b1;
++      flush <= flush | ~draining;
 +    end else if (flush_ack_seen) begin
 +      flush <= 1'b0;
 +    end
@@ -45,7 +48,7 @@
 +
 +  always_ff @(posedge cfg_clk) begin
 +    if (cfg_reset) begin
-+      draining <= 1'b0;
++      draining <= draining & flush_ack_seen;
 +    end else begin
 +      draining <= (flush | draining) & flush_ack_seen;
 +    end
@@ -54,7 +57,7 @@
    // The reset is registered, so it clears the acknowledge one edge late. Forcing the port low from
    // the edge that samples cfg_rst_n keeps a host that requests in the first cycle after a one-cycle
    // reset from taking the old acknowledge as its own.
-@@ -132,10 +154,24 @@
+@@ -132,10 +157,24 @@
      .q     (ack_seen)
    );
  
@@ -80,7 +83,7 @@
    assign write = access & request_we;
  
    always_ff @(posedge clk) begin
-@@ -146,6 +182,11 @@
+@@ -146,6 +185,11 @@
      end
    end
  

@@ -47,12 +47,12 @@ reason = "The core holds its read data while its acknowledge is high; cfg_rdata 
 
 
 # ECO TARGETS
-# Set from the patch (build/pue_eco/patch.rpt) and the first ECO round (build/pue_eco/eco_changes.rpt).
-# The patch adds 66 gates of the changed cones and 7 flops, and the repair on the new logic adds 2 slew
-# buffers.
+# Set from the patch (build/pue_eco/patch.rpt) and the ECO round of the reviewed handshake
+# (build/pue_eco/eco_changes.rpt). The patch adds 69 gates of the changed cones and 7 flops, and the
+# repair on the new logic adds 2 slew buffers.
 [[goal]]
 figure = "cells_added"
-max = 75
+max = 78
 
 # The 89 gates of the old cones that the patch leaves without loads.
 [[goal]]
@@ -68,7 +68,7 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# 191 nets whose pins the patch and the repair changed, and 104 neighbouring nets whose wires the
+# 194 nets whose pins the patch and the repair changed, and 101 neighbouring nets whose wires the
 # detailed router moved to make room, out of about 57,000.
 [[goal]]
 figure = "nets_rerouted"
