@@ -5,7 +5,8 @@ Each row below is a case in which the design, as first planned, fails. It gives 
 severity, the change that removes it (or the reason why none is needed), and the test or run that
 shows it removed. Rows DR-1 to DR-12 were found in the review of the plan before design work. Rows
 DR-13 to DR-16 came from a second review of the plan against the specification. Rows DR-17 and DR-18
-came from the current map of the first clean sign-off run and from the mutant analysis.
+came from the current map of the first clean sign-off run and from the mutant analysis. The table
+after it holds the review of release 1.1's register-port ECO.
 
 A fault is serious when it gives wrong results, loses data or misses a target of the specification.
 It is minor when it costs margin or decides a parameter.
@@ -274,4 +275,18 @@ ratios.
      - A missed target stays in ``signoff/pending`` with its best figure and cause, and the release goes
        on from the best routed database, with the README saying that it is not signed off.
      - README and ``signoff/pending`` of release 1.1.
+     - Covered
+   * - ER-6
+     - A second register port reset lands in the drain of the first one's flush, before the core has
+       seen the flush fall. It raises the flush again, so the core may see a short low pulse and answer
+       it with a short acknowledge pulse. The port takes that stale answer as the answer to its new
+       flush, goes idle early and captures access B. The core's late answer then ends the flush of a
+       third reset placed just after B's capture, so the port captures C while the core still sees B's
+       request high. The unit bench shows it at 1:4 with second resets 2 or 3 cycles into the drain.
+     - Serious
+     - A register port reset raises the flush only from idle, or holds it. A drain under way finishes
+       first, since the request has been low since that drain's flush rose.
+     - Unit bench, family "cfg reset in drain": second reset 0 to 5 cycles into the drain, third 0 to 5
+       cycles after the next capture, 16 phases at each ratio. The port before the fix fails 151 of
+       11,040 trials at 1:4, the fixed port none.
      - Covered
