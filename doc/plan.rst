@@ -810,6 +810,17 @@ The survivors are:
   In that window the register therefore holds what the first word loaded. The same two runs pass with
   this mutation applied by hand.
 
+The mutant analysis of release 1.1 (run r14, ECO configuration) passes both bars with these two and one
+more survivor, also equivalent at the ports:
+
+- ``core_ack`` stuck at 0 in the core's flush acknowledge, so the core answers a flush once it sees the
+  request low, without waiting for its own acknowledge to fall. The acknowledge then falls at the same
+  core edge at which the flush acknowledge rises, and the port may see both high for a cycle. The port
+  cannot act on it: the request is already low, so nothing completes, and the port lowers the flush
+  and waits for the flush acknowledge to fall before it captures again, a full crossing each way, by
+  which time the acknowledge has fallen too. The capture also waits for the synchronized acknowledge to
+  be low. The register port's unit bench passes with this mutation, at every ratio and phase.
+
 The bench run of the same date passes all nine runs with the new cases (13 of 13 items, tone slot 68
 cycles).
 

@@ -176,3 +176,52 @@ area is the standard-cell area without the SRAMs. Each run has a record of its o
      - 53,354
      - 7,477
      - 0.592
+   * - :doc:`r11_extraction_difference`
+     - bd5ae50's scripts on r11's build
+     - 4
+     - timing of the release's final database on two extractions; nothing built
+     - +37.2 (r11)
+     - 0
+     - +7.3 (sign-off), +10.7 (flow)
+     - 0
+     - 0
+     - 52,043
+     - 7,370
+     - 0.588
+   * - :doc:`r12_eco_first_round`
+     - bd5ae50's ECO (first patch form), on r11's build
+     - 4
+     - ECO to GDS; sign-off of the ECO: equiv and rtl FAIL (24 registers), frozen FAIL (no except list)
+     - +37.2
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 52,021
+     - 7,370
+     - 0.588
+   * - :doc:`r13_eco_second_round`
+     - bd5ae50 (handshake before ER-6), on r11's build
+     - 4
+     - ECO to GDS; sign-off of the ECO passed all but record; own checks passed
+     - +37.2
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 52,029
+     - 7,370
+     - 0.588
+   * - :doc:`r14_release_1_1`
+     - 73e720c (release 1.0 and the ECO of release 1.1)
+     - 4
+     - ``make signoff`` from a clean clone: SIGNOFF PASS for release 1.0 and for the ECO, every own check
+       passed but the four-state check on the ECO
+     - +37.2
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 52,032
+     - 7,371
+     - 0.588

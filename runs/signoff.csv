@@ -20,3 +20,24 @@ pue,synth_cells,41740
 pue,timed_endpoints,32312
 pue,tone_slot_lane_cycles,272
 pue,wire_length_um,549783
+pue_eco,bench_cycles,11937
+pue_eco,bench_lanes,4
+pue_eco,bench_passthrough_cycles,2
+pue_eco,bench_tone_cycles,68
+pue_eco,bench_tone_cycles_1_line,68
+pue_eco,bench_workload_end_ns,7647.5
+pue_eco,bench_workload_start_ns,2751.5
+pue_eco,cell_area_um2,7370.54
+pue_eco,core_area_um2,27098.3
+pue_eco,die_area_um2,27833.8
+pue_eco,excepted_endpoints,628
+pue_eco,exceptions,30
+pue_eco,hold_slack_ns,0.007334
+pue_eco,max_delays_ns,16
+pue_eco,period_ns,1
+pue_eco,power_mw,65.7747
+pue_eco,setup_slack_ns,0.037173
+pue_eco,synth_cells,40814
+pue_eco,timed_endpoints,32340
+pue_eco,tone_slot_lane_cycles,272
+pue_eco,wire_length_um,551366

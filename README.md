@@ -10,78 +10,106 @@ It is one flat block in ASAP7 at 1.0 GHz. The design is described in `doc/plan.r
 registers in `doc/interface.rst`, the review findings in `doc/design_review.rst`, and what chip
 integration receives in `doc/integration.rst`.
 
-![Routed block](runs/r09_final.png)
+![Routed block](runs/r14_final.png)
 
-The routed block of run r09, every cell in the colour of its unit (cell counts from the routed DEF):
+The routed block of release 1.1 (run r14), every cell in the colour of its unit (cell counts from the
+routed DEF):
 
 | Unit | Colour | Cells |
 |---|---|---|
-| Lanes | red | 13,667 |
+| Lanes | red | 13,669 |
 | Column scaler | orange | 12,851 |
-| Pivot unit | olive | 5,211 |
+| Pivot unit | olive | 5,209 |
 | Crossbar and SRAM channels | green | 6,613 |
 | Sequencer | purple | 2,854 |
-| Pass-through | cyan | 5,148 |
+| Pass-through | cyan | 5,149 |
 | Streams | brown | 3,881 |
-| Register port | pink | 923 |
+| Register port | pink | 908 |
 | Word pack and core reset | lime | 499 |
 | Clock tree | black | 396 |
 | SRAMs | blue | 6 |
 
-**Release 1.0 (commit 69b5812). Status: signed off.** `make signoff SIGNOFF_OPTIONS=--release` from a
-clean checkout of the release commit, run r11, ends in SIGNOFF PASS for `pue` under sign-off's release
-bars (29 checks in both modes at every corner, the frozen outline among the goals; frozen, antenna,
-rebuilt, levels and faults do not apply), and every own check passes on its netlists. `signoff/pending`
-is empty. The figures below were first measured in run r09 (commit eae0327); r11 rebuilt the same
-layout, byte for byte in the final DEF, and gave the same figures.
+**Release 1.1 (commit 73e720c). Status: not signed off.** Release 1.1 is release 1.0 with a
+register-port handshake that holds at any ratio of `clk` to `cfg_clk`, made as an ECO on release 1.0's
+final database (`doc/interface.rst`, Register port and Resets; `doc/design_review.rst`, Register port
+ECO). `make signoff SIGNOFF_OPTIONS=--record` from a clean checkout of commit 73e720c, run r14, rebuilt
+release 1.0 and signed it off (`signoff/pue.toml`: SIGNOFF PASS, every own check passed), then ran the ECO
+and signed that off (`signoff/pue_eco.toml`: SIGNOFF PASS, 29 checks with the frozen comparison against
+release 1.0's final layout and its goals). It also wrote both configurations' figures to
+`runs/signoff.csv`. One own check fails on the ECO: the four-state check, in which no register access
+completes from an all-unknown start, because the register port's flush loop has no reset value since the
+fix of review row ER-6. It stands in `signoff/pending` with its figures and cause
+(`runs/r14_release_1_1.rst`). Later commits add the unit bench's drain family, records and documents, and
+change nothing that is built.
 
-**RTL freeze:** commit 34a4ea3. **Frozen outline:** die 210.384 x 132.300 um (27,833.8 um2), core
-208.224 x 130.140 um (27,098.3 um2), derived from the frozen RTL's synthesized area at 53% and 1.6:1
-(`doc/plan.rst`, RTL freeze and frozen outline).
+**Release 1.0 (commit 69b5812)** stays buildable: its RTL, constraints, testbench and layout scripts are
+unchanged, `make views` and the stage targets build it into `build/pue`, and `make signoff` signs it off
+before the ECO. The ECO's patches (`eco/*.patch`) are applied to a copy of the sources in
+`build/pue_eco/src`, and `make eco-views` builds release 1.1's views into `build/pue_eco`.
+
+**RTL freeze:** commit 34a4ea3, with the register-port change of `eco/register_port.patch` for release
+1.1. **Frozen outline:** die 210.384 x 132.300 um (27,833.8 um2), core 208.224 x 130.140 um
+(27,098.3 um2), derived from the frozen RTL's synthesized area at 53% and 1.6:1 (`doc/plan.rst`, RTL
+freeze and frozen outline).
 
 ## Targets and measured results
 
-Figures from runs r09 (`make signoff`, commit eae0327) and r11 (release commit 69b5812), which agree,
-RTL 34a4ea3. Figures marked (estimate) rest on the SRAM's typical-only Liberty, which the constraints
-derate by 10% (0.90 early, 1.10 late) at every corner, or on the specification's 5 mW per SRAM.
+Figures of release 1.1 from run r14 (`make signoff`, commit 73e720c), sign-off of the ECO
+configuration. Release 1.0's figures from r11 are in its record. Figures marked (estimate) rest on the
+SRAM's typical-only Liberty, which the constraints derate by 10% (0.90 early, 1.10 late) at every corner,
+or on the specification's 5 mW per SRAM.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Core clock | 1.0 GHz at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | setup slack +37.2 ps, both modes, every corner, extracted | sign-off slack |
 | Hold | met at SS and FF, 8 ps uncertainty | hold slack +7.3 ps (FF), both modes | sign-off slack |
-| Paths through the SRAMs | as above | setup +224 ps at SS, hold +26 ps at FF (estimate) | own timing query on sign-off's parasitics, `runs/r09_signoff.rst` |
-| Configuration clock | 200 MHz, asynchronous, 2.0 ns port delays | met; crossings bounded and listed | sign-off slack and crossings |
-| Port budgets | streams 400 ps, pass-through 450 ps in and 500 ps out | met; port registers within 17.7 ps of the mean clock arrival | sign-off slack and clocks |
-| Clock tree | sign-off's slew and skew limits | 271 ps insertion at SS, 28.0 ps skew, 47.7 ps clock slew | sign-off clocks |
+| Configuration clock | 200 MHz, asynchronous, 2.0 ns port delays | met; crossings bounded and listed, the flush and its acknowledge among them | sign-off slack and crossings |
+| Register port | every reset alone, in mid-traffic, and an access in the first cycle after it | every `cfg_ack` belongs to the held access at `clk`:`cfg_clk` of 5:1, 1:1 and 1:4, every phase; release 1.0 fails the same tests | unit bench and `test=cfg_handshake` (`runs/r13_eco_second_round.rst`) |
+| Port budgets | streams 400 ps, pass-through 450 ps in and 500 ps out | met | sign-off slack and clocks |
 | Pivot chain | at most 34 cycles | 20 cycles at 2 and 4 lanes | latency check |
 | Element update | at most 8 cycles | 8 cycles at 2 and 4 lanes | latency check |
 | Pass-through | exactly 2 cycles | 2 cycles | bench figure |
 | Tone slot | 272/LANES cycles | 68 cycles at 4 lanes (68 x 4 = 272) | bench workload figure |
-| SLVT share | at most 25% of cells | 6.5% of placed cells | routed cell report, SLVT check |
+| SLVT share | at most 25% of cells | 6.5% of placed cells | SLVT check on the final DEF |
 | Fanout after cloning | at most 24 loads on pivot-row, scaled-column and lane-enable registers | at most 7, no register cloned (`doc/cloned_registers.rst`) | fanout check on the final netlist |
-| Placed cells | about 50,000 | 52,043 (no taps or fill) | routed cell report |
-| Outline | about 1.6:1, 53% starting utilization, frozen at RTL freeze | 1.60:1, 53.0% starting, 58.8% routed, die 27,833.8 um2 | floorplan report, sign-off goals |
-| Static IR drop | at most 3% per rail, 5 mW per SRAM | 1.97% on VDD (13.8 mV), 1.89% on VSS (estimate) | sign-off ir |
+| Placed cells | about 50,000 | 52,032 (no taps or fill) | sign-off placement |
+| Outline | about 1.6:1, 53% starting utilization, frozen at RTL freeze | 1.60:1, 53.0% starting, 58.8% routed, die 27,833.8 um2 | floorplan check, sign-off goals |
+| Static IR drop | at most 3% per rail, 5 mW per SRAM | 1.97% (13.8 mV) (estimate) | sign-off ir |
 | Power | (workload) | 65.8 mW on the sustained workload (estimate) | sign-off power |
 | Routing | signals on M1 to M7, power on M8 and M9 | routed clean, 0 router violations; DRC and LVS pass | sign-off routing, drc, lvs |
-| Scan | full scan, 16 chains | 16 chains (15 core, 1 cfg_clk), all shift correctly | scan shift simulation on the routed netlist |
-| Function | bit-exact against the reference model | bench, gate-level simulation, coverage (100% lines and branches), mutants (100% and 90%) pass | sign-off function checks |
+| Scan | full scan, 16 chains | 16 chains (15 core, 1 cfg_clk), 7,312 flops, all shift correctly | scan shift simulation on the routed netlist |
+| Function | bit-exact against the reference model | bench (12 runs), gate-level simulation, coverage, mutants pass; final netlist proved equal to the patched RTL | sign-off function checks, equivalence |
+| Four-state after reset | no control output unknown after reset | FAILS on the ECO: no access completes from an all-unknown start; `cfg_ack` unknown at 403 of 415 samples in the netlist (release 1.0 passes) | four-state check, `signoff/pending` |
+| ECO | changes only what the patch needs | 78 cells added, 89 removed, 0 resized, 0 moved, 295 nets routed again; ports, pins, outline, placement and clock tree otherwise as in release 1.0 | sign-off frozen and goals |
+
+Sign-off's rtl check notes that 733 of 23,471 compare points of the ECO's netlist (the lanes'
+partial products) rest on 20,000 random cycles and are not proved there. The equivalence checker
+proves the ECO's final netlist equal to the patched RTL (`make eco-equivalence`, in `make signoff`),
+and sign-off's equiv check proves it equal to the patched synthesis with no point open, so those points
+are proved. For release 1.0 the same holds with CI's equivalence job on the placed netlist.
 
 Run records are in `runs/`, with one table of every run in `runs/runs.rst`; `runs/signoff.csv` holds
 the figures of the last recorded sign-off run.
 
-Closed: every target above. Open, with no sign-off item failing:
+Closed: every target above but the four-state check, and the register port's reliance on `clk` being
+several times faster than `cfg_clk`, which release 1.0 had. Open:
+
+- The four-state check on the ECO (`signoff/pending`, `eco-four-state`). A power-up definition of the
+  flush loop that keeps ER-6 closed is the next change.
 
 - The units other than the SRAMs, the pins and the pass-through are placed where the placer puts them,
   which differs from the plan's first-cut regions. Two trials of the plan's arrangement missed: register
   regions by 672 ps of setup at placement (x1), and whole-unit regions on the slew limit at 74 pins with
   2.63% of IR drop (x2) (`doc/plan.rst`, Floorplan).
-- Two mutants survive that are equivalent at the ports (`doc/plan.rst`, Verification).
-- The register port's reset rule relies on `clk` being several times faster than `cfg_clk`
-  (`doc/interface.rst`, Resets).
+- Two mutants of the engine survive that are equivalent at the ports (`doc/plan.rst`, Verification). Of
+  the register-port test mutants, one survives: a core that answers the flush without waiting for its
+  request and acknowledge to fall, which does not show at the ports (`runs/r13_eco_second_round.rst`).
+- At power-up both resets must be held together for eight cycles of the slower clock; a shorter power-up
+  reset is not tested (`doc/interface.rst`, Resets).
 - Hold margin is smallest on the pass-through input, +7.3 ps at FF.
-- Sign-off's DRC deck covers 62 of the die's 308 windows; no timing of the block inside the chip has
-  been run (`doc/integration.rst`, Not run or not checked).
+- Sign-off's DRC checks a fifth of the die's 308 windows a run. On the 1.1 layout four draws covered 150
+  windows, all clean, and the rest (mostly over the SRAMs) is unchecked (`runs/r14_release_1_1.rst`); no timing of the block inside the chip has been run (`doc/integration.rst`, Not run or not
+  checked).
 
 ## Building and testing
 
@@ -93,19 +121,23 @@ It runs the model and schedule tests, the unit benches, the latency check, sign-
 bench, coverage and mutants checks, the flow through placement with the floorplan check, the early
 sign-off run on the placed DEF, the equivalence proof of the placed netlist against the RTL, the scan
 shift and four-state simulations on the placed netlist, and the SLVT and fanout checks, each own check
-with its self-test. The function sign-off, the unit benches and the flow run as three groups side by
-side. On a clean checkout it passed 20 of 20 steps in about 7 minutes (commit 8fcaea7).
+with its self-test. A fourth group applies the ECO's patches and runs sign-off's function checks, the
+unit benches and the early sign-off run on the patched sources. The groups run side by side. On a clean
+checkout it passed 25 of 25 steps in 29 minutes (commit caf595e, beside a sign-off run).
 
-`make signoff` rebuilds the block from the RTL to GDS, through the ECO stage on the routed database,
-and the hand-off views (`make views`: LEF, Liberty for SS, TT and FF, netlist, SPEF, SDC), and runs the
-whole sign-off and the own checks; it takes about 7 minutes to the views and 28 more for sign-off. Every
-layout stage runs on 8 threads, pinned in the Makefile, so a layout repeats exactly. A release runs
-`make signoff SIGNOFF_OPTIONS=--release`, and `signoff run signoff/pue.toml --record --out
-build/signoff/record` on the same build then writes its figures to `runs/signoff.csv`. Stage targets:
-`make synth`, `make place`, `make cts`, `make route`, `make eco`, `make finish`, `make gds`,
-`make views`, `make picture`, `make picture-routed`, `make clock-report`, `make early`,
-`make equivalence`. `build/` holds every generated file; make it a
-link to a cache folder if wanted.
+`make signoff` rebuilds release 1.0 from the RTL to GDS, through the ECO stage on the routed database,
+and its hand-off views (`make views`: LEF, Liberty for SS, TT and FF, netlist, SPEF, SDC), and runs the
+whole sign-off and the own checks. It then runs the functional ECO of release 1.1 on that final database
+(`make eco-sources`, `eco-synth`, `eco-patch`, `eco-layout`, `eco-finish`, `eco-gds`, `eco-views`) and
+signs off the ECO configuration with the own checks on its netlists (`make eco-signoff`, `eco-checks`).
+It takes about 80 minutes (run r14). Every layout stage runs on 8 threads, pinned in the Makefile, so a
+layout repeats exactly. `SIGNOFF_OPTIONS=--record` writes both configurations' figures to
+`runs/signoff.csv`; `SIGNOFF_OPTIONS=--release` applies sign-off's release bars, which refuse
+`--record`. Other targets: `make synth`, `make place`, `make cts`, `make route`, `make eco`, `make
+finish`, `make gds`, `make picture`, `make picture-routed`, `make clock-report`, `make early`, `make
+equivalence`, `make eco-equivalence`, `make eco-frozen` (writes `signoff/pue_eco_frozen.toml` from the
+ECO's change list) and `make extraction-difference`. `build/` holds every generated file; make it a link
+to a cache folder if wanted.
 
 Tools needed: the sign-off command `signoff` (the project's sign-off: only SIGNOFF PASS is signed off),
 the synthesis, layout, simulation and equivalence tools named in `tools/README.rst` with their
@@ -125,6 +157,7 @@ platform files under `$FLOW_HOME`.
 | `flow/` | layout scripts, one a stage |
 | `tools/` | tool-specific make include, synthesis script, equivalence job |
 | `scripts/` | own checks, CI runner, layout picture |
-| `signoff/` | sign-off configuration, locked limits, pending list |
+| `signoff/` | sign-off configurations of release 1.0 and of the ECO, locked limits, the ECO's frozen list (generated), pending list |
+| `eco/` | the ECO of release 1.1: RTL, constraint and test patches, the netlist patch and layout scripts, the ECO's design file |
 | `doc/` | plan, interface, design review, integration notes, cloned-register list (generated) |
 | `runs/` | run table and records |
