@@ -606,11 +606,14 @@ or may not have taken effect, and the host must write it again. A host that stil
 high when the reset ends has its access captured after the flush and performed, so a write given up
 this way can take effect twice.
 
-The flush is under way from the reset on and ends after two crossings in each direction. When the
-reset lasts long enough for the flush acknowledge to cross back during it, the port is idle at most
-four ``cfg_clk`` cycles and three ``clk`` cycles after the first cycle after the reset. A host request
-raised earlier waits, with ``cfg_ack`` low. A core reset does not stop the flush, because the core's
-half of the handshake is not reset.
+The flush is under way from the reset on and ends after two crossings in each direction. A register
+port reset that lands while a flush is draining lets the drain finish first and then raises the flush
+again, so the flush level never changes before the core has answered its last change. When the reset
+lasts long enough for the flush acknowledge to cross back during it, the port lowers the flush in the
+first cycle after the reset and is idle once the core has seen it fall and its answer has crossed back,
+a few cycles of each clock later. The unit bench bounds this at 10 ``cfg_clk`` and 6 ``clk`` cycles. A
+host request raised earlier waits, with ``cfg_ack`` low. A core reset does not stop the flush, because
+the core's half of the handshake is not reset.
 
 At power-up the handshake flops of both domains start in any state, and the core half has no reset of
 its own. Both resets must therefore be held low together, with both clocks running, for at least eight
