@@ -101,8 +101,8 @@ DRC windows
 
 Sign-off's DRC runs on a fifth of the die's 308 windows of about 10 um, drawn by seed and weighted toward
 the windows that hold most. On the 1.1 layout (its DEF equal to r14's) the default draw of r14 and the
-draws of seeds 1 to 3 (``signoff run signoff/pue_eco.toml --only drc --seed N``, each with its own
-output folder) all passed, and together covered 150 of the 308 windows. The windows never drawn are
-mostly over the SRAMs, which the GDS holds as empty cells under the supply straps, and along the east and
-west columns. Earlier draws of seeds 1 to 9 on the second round's layout, which differs by three gates
+draws of seeds 1 to 7, 101 and 102 (``signoff run signoff/pue_eco.toml --only drc --seed N``, each with
+its own output folder) all passed, and together covered 205 of the 308 windows. Of the 103 windows never
+drawn, 64 lie in the six rows of windows over the SRAM row, which the GDS holds as empty cells under the
+supply straps, and 39 elsewhere, mostly along the east and west columns. They are not checked. Earlier draws of seeds 1 to 9 on the second round's layout, which differs by three gates
 beside the register port, also passed and covered 203 windows.

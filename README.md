@@ -107,7 +107,7 @@ several times faster than `cfg_clk`, which release 1.0 had. Open:
 - At power-up both resets must be held together for eight cycles of the slower clock; a shorter power-up
   reset is not tested (`doc/interface.rst`, Resets).
 - Hold margin is smallest on the pass-through input, +7.3 ps at FF.
-- Sign-off's DRC checks a fifth of the die's 308 windows a run. On the 1.1 layout four draws covered 150
+- Sign-off's DRC checks a fifth of the die's 308 windows a run. On the 1.1 layout ten draws covered 205
   windows, all clean, and the rest (mostly over the SRAMs) is unchecked (`runs/r14_release_1_1.rst`); no timing of the block inside the chip has been run (`doc/integration.rst`, Not run or not
   checked).
 
