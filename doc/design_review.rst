@@ -290,3 +290,36 @@ ratios.
        cycles after the next capture, 16 phases at each ratio. The port before the fix fails 151 of
        11,040 trials at 1:4, the fixed port none.
      - Covered
+   * - ER-7
+     - At 1:4, with both reset pins low for only 20 ns at power-up, power-up values in the core's request
+       path and the captured fields survive, and the core performs an access that nobody requested
+       (possibly START or CLEAR), with no ``cfg_ack``. A four-state run does not show it.
+     - Medium
+     - The Interface document requires both resets low together for at least ten cycles of the slower
+       clock at power-up, with both clocks running. The review's two-state runs with random power-up
+       values gave no failure in 300 runs at the three ratios with that length.
+     - Review simulation only. No project test starts from random flop values.
+     - Open (test)
+   * - ER-8
+     - ``cfg_req`` drives the capture and retire logic before any flop, so the Interface document's
+       statement that every input goes into a flop first is not true of it (as in release 1.0).
+     - Minor
+     - None in the RTL. The statement is to be corrected in the Interface document, section Ports.
+     - None.
+     - Open (text)
+   * - ER-9
+     - An access captured late in a core reset is performed in the second or third core cycle after the
+       reset, not the first, about a quarter of the time in the review's simulation.
+     - Minor
+     - The Interface document now says the first to third core cycle.
+     - The unit bench's core-reset families check that every access completes once; the cycle is not
+       checked.
+     - Covered (text)
+   * - ER-10
+     - The Interface document's words for "reset" and "idle" do not match the RTL: two handshake
+       synchronizers in the ``cfg_clk`` domain have no reset, and the port is idle only once the core's
+       acknowledge has fallen and crossed back, so the capture cycle cannot be predicted from the text.
+     - Minor
+     - To be rewritten in the Interface document, sections Register port and Resets.
+     - None.
+     - Open (text)

@@ -558,7 +558,8 @@ access under way when the core reset starts completes exactly once:
    * - Phase of the access at the core reset
      - Outcome
    * - Captured, not yet performed by the core
-     - Waits, and is performed in the first core cycle after the reset, on the reset register file. A
+     - Waits, and is performed once the core is out of reset and its synchronizer passes the request,
+       in the first to third core cycle after the reset, on the reset register file. A
        write that waits this way takes effect after the reset.
    * - Performed, ``cfg_ack`` not yet high
      - ``cfg_ack`` rises as usual, and a read returns the value read before the reset. The core does
@@ -566,7 +567,7 @@ access under way when the core reset starts completes exactly once:
    * - ``cfg_ack`` high, or ``cfg_req`` already lowered
      - The handshake ends as usual.
    * - Captured during the reset
-     - Waits, and is performed in the first core cycle after the reset.
+     - Waits, and is performed in the first to third core cycle after the reset.
 
 A core reset does not reach the coefficient memory by itself. The chip must reset the coefficient
 memory's two stream ends with ``rst_n`` as well, so that they drop interrupted and queued transfers and
@@ -616,7 +617,7 @@ host request raised earlier waits, with ``cfg_ack`` low. A core reset does not s
 the core's half of the handshake is not reset.
 
 At power-up the handshake flops of both domains start in any state, and the core half has no reset of
-its own. Both resets must therefore be held low together, with both clocks running, for at least eight
+its own. Both resets must therefore be held low together, with both clocks running, for at least ten
 cycles of the slower clock. The register port reset then clears the request before the core reset ends,
 the core half settles to idle, and the flush acknowledge that the port sees at the end of its reset is
 the core's answer and not a value left from power-up. A shorter power-up reset can let the core perform

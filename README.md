@@ -104,7 +104,7 @@ several times faster than `cfg_clk`, which release 1.0 had. Open:
 - Two mutants of the engine survive that are equivalent at the ports (`doc/plan.rst`, Verification). Of
   the register-port test mutants, one survives: a core that answers the flush without waiting for its
   request and acknowledge to fall, which does not show at the ports (`runs/r13_eco_second_round.rst`).
-- At power-up both resets must be held together for eight cycles of the slower clock; a shorter power-up
+- At power-up both resets must be held together for ten cycles of the slower clock; a shorter power-up
   reset is not tested (`doc/interface.rst`, Resets).
 - Hold margin is smallest on the pass-through input, +7.3 ps at FF.
 - Sign-off's DRC checks a fifth of the die's 308 windows a run. On the 1.1 layout ten draws covered 205
