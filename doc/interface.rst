@@ -16,7 +16,9 @@ document. Results are checked bit for bit against it.
 Ports
 -----
 
-Every input goes into a flop before any logic. Every output comes from a flop, except that
+Every input goes into a flop before any logic, except ``cfg_req``. The register port's capture and
+retire logic reads ``cfg_req`` directly, so a change of ``cfg_req`` acts at the next edge of ``cfg_clk``,
+the edge that also captures the fields. Every output comes from a flop, except that
 ``s_axis_tready``, ``m_axis_tvalid`` and ``cfg_ack`` are each a flop ANDed with the registered reset
 of their clock, so that they fall from the edge that samples the reset. ``scan_out`` is driven by the
 chains after stitching.
@@ -456,8 +458,13 @@ An access follows a four-phase handshake on ``cfg_clk``:
 4. ``cfg_ack`` rises, with ``cfg_rdata`` carrying the read data. For a write, ``cfg_rdata`` has no
    meaning.
 5. The host lowers ``cfg_req``. ``cfg_ack`` falls at the first edge that samples ``cfg_req`` low.
-6. The port is idle again once the core has seen the request fall. The host may raise ``cfg_req``
-   for the next access at any time after ``cfg_ack`` has fallen, and the port captures it when idle.
+6. The port is idle again once the core has seen the request fall and the fall of its acknowledge
+   has crossed back, two crossings after the edge that samples ``cfg_req`` low. The host may raise
+   ``cfg_req`` for the next access at any time after ``cfg_ack`` has fallen, and the port captures it
+   when idle.
+
+The port is idle when its request flop is low, the core acknowledge it sees through its synchronizer is
+low, and no flush or drain is under way (Resets).
 
 The time from ``cfg_req`` to ``cfg_ack`` depends on the crossing and is not fixed, so the host waits
 for ``cfg_ack``. A read returns the value of the register at the core cycle in which the access is
@@ -511,7 +518,10 @@ Both resets are synchronous and active low, and each acts on its own clock domai
 registered once before it is used, so the control flops of the domain are reset at every edge from
 the one after the first edge that samples the pin low, up to and including the first edge that
 samples it high. The first cycle after the reset is the cycle that follows that edge. In it every
-control flop holds its reset value and the domain works normally.
+control flop holds its reset value and the domain works normally. The register port's handshake is the
+exception. Its synchronizers, the core acknowledge and the flush loop take no reset, so that a reset of
+one domain never hides a level of the other, and the port is idle after its reset only once the flush
+below has ended.
 
 .. list-table::
    :header-rows: 1
@@ -617,12 +627,15 @@ host request raised earlier waits, with ``cfg_ack`` low. A core reset does not s
 the core's half of the handshake is not reset.
 
 At power-up the handshake flops of both domains start in any state, and the core half has no reset of
-its own. Both resets must therefore be held low together, with both clocks running, for at least ten
-cycles of the slower clock. The register port reset then clears the request before the core reset ends,
-the core half settles to idle, and the flush acknowledge that the port sees at the end of its reset is
-the core's answer and not a value left from power-up. A shorter power-up reset can let the core perform
-an access that nobody requested, or let the port take a power-up value for the flush answer. Once both
-domains have been through such a reset, either reset alone may be of any length.
+its own. While the port sees the core reset as well as its own, it raises the flush and drops any drain
+whatever their state, which gives the handshake a defined value. Whenever the two resets are low
+together, they must stay low together, with both clocks running, for at least ten cycles of the slower
+clock. The register port reset then clears the request before the core reset ends, the core half settles
+to idle, and the flush acknowledge that the port sees at the end of its reset is the core's answer to the
+raised flush and not a value left from power-up or from an earlier drain. A shorter overlap can let the
+core perform an access that nobody requested, or let a stale flush acknowledge end the flush early, so
+that a later access is completed by the acknowledge of an earlier one. Either reset alone may be of any
+length.
 
 
 Where requests meet

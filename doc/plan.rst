@@ -392,6 +392,12 @@ and hold at SS and FF. The two clocks are asynchronous and cross only in the reg
   ``pue_sync``, and the core's flush acknowledge returns through another. The port captures nothing
   between the reset and the fall of that acknowledge, so no acknowledge of an access that the reset gave
   up can complete a later one, at any ratio of the two clocks (the Interface document, section Resets).
+  The flush loop takes no reset, because a flush forced in the drain of an earlier one could be ended
+  by that one's late answer. The registered core reset crosses into ``cfg_clk`` through a third
+  ``pue_sync``, and while the port sees both resets it raises the flush and drops the drain whatever
+  their state, which gives the loop a value at power-up. The Interface document therefore requires
+  the two resets, whenever they are low together, to stay so for ten cycles of the slower clock, long
+  enough for the core's answer to settle on the raised flush.
 
 The ``clk`` tree has a gated branch for each lane, enabled while the lane has an operand load or a
 valid stage, and one for each SRAM, enabled by the bank's ``ce``. Every gate is an

@@ -31,8 +31,8 @@ sdc = "build/pue_eco/src/constraints/pue_shift.sdc"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regs.request", "u_regs.core_ack", "u_regs.flush", "u_regs.core_flush_ack", "u_seq.busy", "u_seq.done", "u_seq.small_seen"]
-reason = "The register port's request, acknowledge, flush and flush acknowledge levels and the three status flags, each through a two-flop synchronizer of its own"
+from = ["u_regs.request", "u_regs.core_ack", "u_regs.flush", "u_regs.core_flush_ack", "reset", "u_seq.busy", "u_seq.done", "u_seq.small_seen"]
+reason = "The register port's request, acknowledge, flush and flush acknowledge levels, the registered core reset that the port reads to give the flush a power-up value, and the three status flags, each through a two-flop synchronizer of its own"
 
 [[crossing]]
 scheme = "qualified"
