@@ -240,6 +240,129 @@ def key(words):
     return words.tobytes()
 
 
+# EXACT COMPARISON
+# Equal words can still hide two rare functions that differ: the first patch of run r15 took a START decode
+# for one that also needed the CLEAR bit, and 16,384 biased vectors never set the one without the other.
+# Every net reused for its words, every take-over and every changed register input is therefore compared
+# again, on all combinations of its cone's inputs where there are at most EXACT_INPUTS of them, and on a
+# fresh set of biased vectors with other seeds where there are more.
+EXACT_INPUTS = 20
+FRESH_WORDS = 4096                 # 262,144 vectors
+FRESH = {}
+
+
+def fresh_leaf(name):
+    if name not in FRESH:
+        seed = int.from_bytes(hashlib.sha256(("fresh:" + name).encode()).digest()[:8], "little")
+        generator = numpy.random.default_rng(seed)
+        chances = numpy.resize(numpy.array(BIASES), FRESH_WORDS)[generator.permutation(FRESH_WORDS)]
+        ones = generator.random((FRESH_WORDS, 64)) < chances[:, None]
+        FRESH[name] = (ones.astype(numpy.uint64) * WEIGHTS).sum(axis=1, dtype=numpy.uint64)
+    return FRESH[name]
+
+
+def all_combinations(names):
+    total = 1 << len(names)
+    vectors = numpy.arange(max(total, 64), dtype=numpy.uint64) % numpy.uint64(total)
+    leaves = {}
+    for index, name in enumerate(names):
+        ones = ((vectors >> numpy.uint64(index)) & numpy.uint64(1)).astype(numpy.uint8)
+        leaves[name] = numpy.packbits(ones, bitorder="little").view(numpy.uint64)
+    return leaves
+
+
+class Exact:
+    def __init__(self):
+        self.exhaustive = 0
+        self.random = 0
+
+    # overrides: net of the first netlist -> (netlist, net) whose logic stands in for it
+    def support(self, netlist, net, overrides):
+        found = set()
+        seen = set()
+        stack = [(netlist, net, overrides)]
+        while stack:
+            current_netlist, current, current_overrides = stack.pop()
+            if CONSTANT.match(current) or (id(current_netlist), current) in seen:
+                continue
+            seen.add((id(current_netlist), current))
+            if current in current_overrides:
+                other_netlist, other_net = current_overrides[current]
+                stack.append((other_netlist, other_net, {}))
+                continue
+            driver = current_netlist.driver.get(current)
+            if driver is None:
+                found.add("undriven:" + current)
+            elif driver[0] == "port":
+                found.add("port:" + driver[1])
+            elif current_netlist.is_sequential(driver[0]):
+                found.add(f"register:{driver[0]}:{driver[1]}")
+            else:
+                stack.extend((current_netlist, n, current_overrides) for _, n in current_netlist.inputs(driver[0]))
+        return found
+
+    def evaluate(self, netlist, net, leaves, overrides):
+        width = len(next(iter(leaves.values()))) if leaves else 1
+        memo = {}
+
+        def constant_words(name):
+            return numpy.full(width, ALL_ONES if name.endswith("1") else 0, dtype=numpy.uint64)
+
+        stack = [(netlist, net, overrides)]
+        while stack:
+            current_netlist, current, current_overrides = stack[-1]
+            slot = (id(current_netlist), current)
+            if slot in memo or CONSTANT.match(current):
+                stack.pop()
+                continue
+            if current in current_overrides:
+                other_netlist, other_net = current_overrides[current]
+                other = (id(other_netlist), other_net)
+                if other in memo or CONSTANT.match(other_net):
+                    memo[slot] = memo[other] if other in memo else constant_words(other_net)
+                    stack.pop()
+                else:
+                    stack.append((other_netlist, other_net, {}))
+                continue
+            driver = current_netlist.driver.get(current)
+            if driver is None:
+                memo[slot] = leaves["undriven:" + current]
+            elif driver[0] == "port":
+                memo[slot] = leaves["port:" + driver[1]]
+            elif current_netlist.is_sequential(driver[0]):
+                memo[slot] = leaves[f"register:{driver[0]}:{driver[1]}"]
+            else:
+                cell, pin = driver
+                pending = [n for _, n in current_netlist.inputs(cell)
+                           if not CONSTANT.match(n) and (id(current_netlist), n) not in memo]
+                if pending:
+                    stack.extend((current_netlist, n, current_overrides) for n in pending)
+                    continue
+                master = current_netlist.cells[cell][0]
+                names, function = current_netlist.functions[(master, pin)]
+                values = {name: memo[(id(current_netlist), n)] if not CONSTANT.match(n) else constant_words(n)
+                          for name, n in current_netlist.inputs(cell) if name in names}
+                memo[slot] = function(values, width)
+            stack.pop()
+        if CONSTANT.match(net):
+            return constant_words(net)
+        return memo[(id(netlist), net)]
+
+    def equal(self, first, first_net, second, second_net, overrides=None):
+        overrides = overrides or {}
+        names = sorted(self.support(first, first_net, overrides) | self.support(second, second_net, {}))
+        if len(names) <= EXACT_INPUTS:
+            leaves = all_combinations(names)
+            self.exhaustive += 1
+        else:
+            leaves = {name: fresh_leaf(name) for name in names}
+            self.random += 1
+        if not leaves:
+            leaves = {"none": numpy.zeros(1, dtype=numpy.uint64)}
+        return numpy.array_equal(self.evaluate(first, first_net, leaves, overrides),
+                                 self.evaluate(second, second_net, leaves, {}))
+
+
 # PATCH
 class Patch:
     def __init__(self, old, new, routed, locations):
@@ -259,6 +382,8 @@ class Patch:
         self.reused = 0
         self.substitutions = []    # (routed net, new-synthesis net)
         self.tainted = set()       # routed nets whose words a substitution changes
+        self.exact = Exact()
+        self.overrides = {}        # routed net -> (new netlist, net) of each take-over
 
     def changed_roots(self):
         old_roots = self.old.roots()
@@ -313,11 +438,14 @@ class Patch:
                 raise PatchError(f"constant {current} on a changed cone: a tie cell is needed")
             candidates = [n for n in self.routed_by_value.get(key(self.new_values.of(current)), [])
                           if n not in self.tainted]
-            if candidates:
-                # A port's buffered net is taken before the port itself, then the nearest driver, where each
-                # buffer between the source and the net counts 5 um nearer, so hold buffers stay in the path.
-                self.nets[current] = min(candidates, key=lambda n: (self.routed.driver[n][0] == "port",
-                                                                    self.distance(n, target) - 5000 * self.depth(n), n))
+            # A port's buffered net is taken before the port itself, then the nearest driver, where each
+            # buffer between the source and the net counts 5 um nearer, so hold buffers stay in the path.
+            candidates.sort(key=lambda n: (self.routed.driver[n][0] == "port",
+                                           self.distance(n, target) - 5000 * self.depth(n), n))
+            chosen = next((n for n in candidates
+                           if self.exact.equal(self.routed, n, self.new, current, self.overrides)), None)
+            if chosen is not None:
+                self.nets[current] = chosen
                 self.reused += 1
                 stack.pop()
                 continue
@@ -438,11 +566,12 @@ class Patch:
         pairs.sort()
         base = dict(self.routed_values.memo)
         overrides = {}
+        rejected = set()
         wrong = set(changed)
         while wrong:
             best = None
             for distance, old, new in pairs[:400]:
-                if old in overrides:
+                if old in overrides or (old, new) in rejected:
                     continue
                 cells, roots = self.fanout(old)
                 if not any(root in wrong for root in roots):
@@ -470,6 +599,26 @@ class Patch:
             if best is None:
                 break
             mended, old, new, values, cells = best
+
+            # every register input behind the take-over that its words call right must be right exactly
+            trial = dict(self.overrides)
+            trial[old] = (self.new, new)
+            _, roots = self.fanout(old)
+            exact = True
+            for root in roots:
+                if root not in targets:
+                    continue
+                net = root[1] if root[0] == "port" else self.routed.cells[root[0]][1][root[1]]
+                if key(values.of(net)) != targets[root]:
+                    continue
+                new_net = root[1] if root[0] == "port" else self.new.cells[root[0]][1][root[1]]
+                if not self.exact.equal(self.routed, net, self.new, new_net, trial):
+                    exact = False
+                    break
+            if not exact:
+                rejected.add((old, new))
+                continue
+            self.overrides = trial
             self.substitutions.append((old, new))
             overrides[old] = new
             self.tainted.add(old)
@@ -537,11 +686,17 @@ class Patch:
         patched.loads = defaultdict(list)
         for name, (master, pins) in cells.items():
             for pin, net in pins.items():
-                if not CONSTANT.match(net) and patched.direction(name, pin) == "output":
+                if CONSTANT.match(net):
+                    continue
+                if patched.direction(name, pin) == "output":
                     patched.driver[net] = (name, pin)
+                else:
+                    patched.loads[net].append((name, pin))
         for port, direction in patched.ports.items():
             if direction == "input":
                 patched.driver[port] = ("port", port)
+            else:
+                patched.loads[port].append(("port", port))
         values = Values(patched)
         misses = []
         for (cell, pin), net in self.new.roots().items():
@@ -552,6 +707,40 @@ class Patch:
                 misses.append(f"{cell}/{pin}")
         if misses:
             raise PatchError(f"the patched netlist differs from the new synthesis at {len(misses)} pins: {misses[:5]}")
+
+        # roots whose cone holds a new gate or a reconnected pin, compared exactly
+        touched = set()
+        stack = [net for name in self.cells for _, net in patched.outputs(name)]
+        stack += [net for flop, _ in self.flops for _, net in patched.outputs(flop)]
+        stack += [net for (cell, pin), net in self.reconnect.items()]
+        roots = set((cell, pin) for cell, pin in self.reconnect)
+        seen = set()
+        while stack:
+            net = stack.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            for cell, pin in patched.loads.get(net, []):
+                if cell == "port" or patched.is_sequential(cell):
+                    roots.add((cell, pin))
+                elif cell not in touched:
+                    touched.add(cell)
+                    stack.extend(n for _, n in patched.outputs(cell))
+        roots.update((flop, "D") for flop, _ in self.flops)
+        new_roots = self.new.roots()
+        wrong = []
+        compared = 0
+        for root in sorted(roots):
+            if root not in new_roots or root[1] in ("SE", "SI", "CLK"):
+                continue
+            target = root[1] if root[0] == "port" else cells[root[0]][1][root[1]]
+            compared += 1
+            if not self.exact.equal(patched, target, self.new, new_roots[root]):
+                wrong.append(f"{root[0]}/{root[1]}")
+        if wrong:
+            raise PatchError(f"the patched netlist differs from the new synthesis at {len(wrong)} pins, compared "
+                             f"exactly: {wrong[:5]}")
+        self.exact_roots = compared
         return len(self.new.roots())
 
 
@@ -751,6 +940,9 @@ def main():
     print(Path(arguments.report).read_text(), end="")
     print(f"check: the patched netlist gives all {roots} register inputs and output ports of the new synthesis "
           f"the same values in {WORDS * 64} random vectors")
+    print(f"exact: {patch.exact_roots} register inputs and ports behind the patch equal those of the new synthesis; "
+          f"{patch.exact.exhaustive} comparisons on every input combination, {patch.exact.random} on "
+          f"{FRESH_WORDS * 64} fresh vectors")
     return 0
 
 
