@@ -6,7 +6,7 @@ start = "build/pue/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 reason = "Release 1.1 is an ECO on release 1.0's final layout. The start cells that differ are listed under except, by kind, in the comments there."
 except = [
-  # 89 gates of the changed registers' old cones that the patch leaves without loads
+  # 91 gates of the changed registers' old cones that the patch leaves without loads
   "_47137_",
   "_47139_",
   "_47262_",
@@ -61,6 +61,8 @@ except = [
   "_79540_",
   "_79541_",
   "_79685_",
+  "_79686_",
+  "_79687_",
   "hold13720",
   "hold13722",
   "hold13723",
@@ -96,8 +98,10 @@ except = [
   "rebuffer2164",
   "rebuffer2165",
   "rebuffer6398",
-  # 7 flops that the patch adds: new clock tree sinks
+  # 9 flops that the patch adds: new clock tree sinks
   "u_regs.core_flush_ack$_DFF_P_",
+  "u_regs.core_reset_synchronizer.first_stage$_DFF_P_",
+  "u_regs.core_reset_synchronizer.q$_DFF_P_",
   "u_regs.draining$_DFF_P_",
   "u_regs.flush$_DFFE_PP_",
   "u_regs.flush_ack_synchronizer.first_stage$_DFF_P_",
