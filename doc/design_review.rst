@@ -212,8 +212,9 @@ Register port ECO
 The register port of release 1.0 let an acknowledge complete an access that was not its own after a
 register port reset. The change that release 1.1 makes as an ECO was reviewed before its RTL, by working
 the handshake by hand through a reset of either clock at each phase of an access, at ``clk`` to
-``cfg_clk`` ratios of 5:1, 1:1 and 1:4. Rows ER-1 to ER-5 came from the review of the change's plan, and
-the rows after them from the review of the proposed handshake against the Interface document. The unit
+``cfg_clk`` ratios of 5:1, 1:1 and 1:4. Rows ER-1 to ER-5 came from the review of the change's plan,
+rows ER-6 to ER-10 from the review of the proposed handshake against the Interface document, row ER-11
+from the four-state check of run r14, and rows ER-12 and ER-13 from the review of the fix for ER-11. The unit
 bench named below is the register port's (``tests/unit/pue_regs_tb.sv`` as patched by
 ``eco/register_port_tests.patch``), and ``test=cfg_handshake`` is the top-level bench's run at the three
 ratios.
@@ -295,18 +296,23 @@ ratios.
        path and the captured fields survive, and the core performs an access that nobody requested
        (possibly START or CLEAR), with no ``cfg_ack``. A four-state run does not show it.
      - Medium
-     - The Interface document requires both resets low together for at least ten cycles of the slower
-       clock at power-up, with both clocks running. The review's two-state runs with random power-up
-       values gave no failure in 300 runs at the three ratios with that length.
-     - Review simulation only. No project test starts from random flop values.
-     - Open (test)
+     - The Interface document requires both resets low together at power-up, with both clocks running,
+       for at least sixteen cycles of the slower clock (ten before ER-13). The review's two-state runs
+       with random power-up values gave no failure in 300 runs at the three ratios with ten.
+     - Unit bench, family "power-up": every flop of the port set to a random value, then both resets
+       for exactly sixteen cycles of the slower clock at a random phase and 6 to 9 accesses, 512 trials
+       at each ratio, none failed (none either at ten). With the resets together for 0, 1 or 2 cycles it
+       fails (at 1 cycle 61, 226 and 28 of 512 trials at 5:1, 1:1 and 1:4), with unrequested writes
+       among the failures.
+     - Covered
    * - ER-8
      - ``cfg_req`` drives the capture and retire logic before any flop, so the Interface document's
        statement that every input goes into a flop first is not true of it (as in release 1.0).
      - Minor
-     - None in the RTL. The statement is to be corrected in the Interface document, section Ports.
+     - None in the RTL. The Interface document, section Ports, now says that ``cfg_req`` reaches the
+       capture and retire logic directly and acts at the next edge of ``cfg_clk``.
      - None.
-     - Open (text)
+     - Covered (text)
    * - ER-9
      - An access captured late in a core reset is performed in the second or third core cycle after the
        reset, not the first, about a quarter of the time in the review's simulation.
@@ -320,6 +326,52 @@ ratios.
        synchronizers in the ``cfg_clk`` domain have no reset, and the port is idle only once the core's
        acknowledge has fallen and crossed back, so the capture cycle cannot be predicted from the text.
      - Minor
-     - To be rewritten in the Interface document, sections Register port and Resets.
+     - The Interface document now defines the idle port (request low, synchronized acknowledge low, no
+       flush or drain) in section Register port, and says in section Resets that the handshake's
+       synchronizers, the core acknowledge and the flush loop take no reset.
      - None.
-     - Open (text)
+     - Covered (text)
+   * - ER-11
+     - From an all-unknown start the flush, the draining flag, the core's flush acknowledge and their
+       synchronizers keep no value through both resets, since the ER-6 fix raises the flush only from
+       idle. No access completes, and in the netlist ``cfg_ack`` and the stream handshakes go unknown
+       (four-state check, run r14).
+     - Medium
+     - The registered core reset crosses into ``cfg_clk``, and while the port sees both resets it raises
+       the flush and drops the drain whatever their state. The Interface document requires the two
+       resets, whenever they are low together, to stay so for sixteen cycles of the slower clock (ten
+       before ER-12).
+     - Four-state check on the RTL and the ECO's netlist (runs r15 and r16). Unit bench, family "both
+       resets": both resets for sixteen to twenty-three cycles of the slower clock from each edge of an
+       access, in a flush and in a drain, in the four orders of start and end, none of 16,416 trials
+       failed at the three ratios (none either with the old ten-cycle minimum).
+     - Covered
+   * - ER-12
+     - The port still sees the core reset for up to one ``clk`` and three ``cfg_clk`` cycles after
+       ``rst_n`` rises. A short register port reset that begins then, while a flush drains, is taken as
+       both resets: the flush is raised in the drain, the drain's stale answer ends it, and the answer to
+       the raised flush later ends the flush of the next reset at once. At 1:1 the port then acknowledges
+       access B with access A's acknowledge and data, and at 1:4 it performs one access twice. The
+       review's simulations failed 5 of 300 runs at 1:1 and 97 of 300 at 1:4, none at 5:1.
+     - Serious
+     - The Interface document requires a register port reset that begins less than two ``clk`` and four
+       ``cfg_clk`` cycles after ``rst_n`` rises to last sixteen cycles of the slower clock, like one that
+       overlaps the core reset, so the core's answer settles on the raised flush before the port acts on
+       it. The review's runs with no such reset inside that window had no failure (500 runs at each
+       ratio).
+     - Unit bench, family "cfg reset after core reset": a register port reset 0 to 6 ``cfg_clk`` edges
+       after the last edge that samples the core reset, in a drain, in a flush, after both resets and on
+       an access, lasting sixteen cycles of the slower clock, then a short register port reset just after
+       the next capture. 3,584 trials at each ratio, none failed. With the first reset one cycle long
+       (the rule broken) 14 trials fail at 1:1 and 149 at 1:4.
+     - Covered
+   * - ER-13
+     - The Interface document says a register port reset in a drain lets the drain finish, which the port
+       does not do while it sees the core reset, and it gave no bound on how long the port sees the core
+       reset after ``rst_n`` rises. The review also derived that the flush loop settles within five
+       ``clk`` and eight ``cfg_clk`` cycles, which left no margin under a ten-cycle rule at 1:1.
+     - Minor
+     - The Interface document names the exception, gives the window, and raises both rules to sixteen
+       cycles of the slower clock.
+     - None.
+     - Covered (text)

@@ -619,7 +619,8 @@ this way can take effect twice.
 
 The flush is under way from the reset on and ends after two crossings in each direction. A register
 port reset that lands while a flush is draining lets the drain finish first and then raises the flush
-again, so the flush level never changes before the core has answered its last change. When the reset
+again, so the flush level never changes before the core has answered its last change. The one exception
+is a port that sees the core reset as well (below). When the reset
 lasts long enough for the flush acknowledge to cross back during it, the port lowers the flush in the
 first cycle after the reset and is idle once the core has seen it fall and its answer has crossed back,
 a few cycles of each clock later. The unit bench bounds this at 10 ``cfg_clk`` and 6 ``clk`` cycles. A
@@ -627,15 +628,26 @@ host request raised earlier waits, with ``cfg_ack`` low. A core reset does not s
 the core's half of the handshake is not reset.
 
 At power-up the handshake flops of both domains start in any state, and the core half has no reset of
-its own. While the port sees the core reset as well as its own, it raises the flush and drops any drain
-whatever their state, which gives the handshake a defined value. Whenever the two resets are low
-together, they must stay low together, with both clocks running, for at least ten cycles of the slower
-clock. The register port reset then clears the request before the core reset ends, the core half settles
-to idle, and the flush acknowledge that the port sees at the end of its reset is the core's answer to the
-raised flush and not a value left from power-up or from an earlier drain. A shorter overlap can let the
-core perform an access that nobody requested, or let a stale flush acknowledge end the flush early, so
-that a later access is completed by the acknowledge of an earlier one. Either reset alone may be of any
-length.
+its own. The port sees the core reset through a synchronizer, from one to three ``cfg_clk`` cycles after
+the first ``clk`` edge that samples ``rst_n`` low until up to one ``clk`` and three ``cfg_clk`` cycles
+after ``rst_n`` rises. While it sees the core reset as well as its own, it raises the flush and drops any
+drain whatever their state, which gives the handshake a defined value. That breaks the drain rule above
+unless the register port reset lasts long enough for the core's answer to settle on the raised flush,
+so the two resets must meet two rules, with both clocks running:
+
+- At power-up, and whenever ``rst_n`` and ``cfg_rst_n`` are low together, they stay low together for at
+  least sixteen cycles of the slower clock.
+- A register port reset that begins less than two ``clk`` and four ``cfg_clk`` cycles after ``rst_n``
+  rises lasts at least sixteen cycles of the slower clock.
+
+Outside these cases either reset alone may be of any length. The flush loop settles within five ``clk``
+and eight ``cfg_clk`` cycles of the first edge at which the port sees both resets, thirteen cycles of the
+slower clock at most. At power-up the register port reset also clears the request before the core reset
+ends, so the core half settles to idle and performs nothing. A shorter power-up reset can let the core
+perform an access that nobody requested, or complete an access with a power-up value. A short register
+port reset just after a core reset can raise the flush in a drain, and the stale answer of that drain
+can then end a later flush early, so that an access is acknowledged with the acknowledge of an earlier
+one or performed twice (at 1:1 and 1:4 in the review's simulations and the unit bench).
 
 
 Where requests meet

@@ -395,9 +395,10 @@ and hold at SS and FF. The two clocks are asynchronous and cross only in the reg
   The flush loop takes no reset, because a flush forced in the drain of an earlier one could be ended
   by that one's late answer. The registered core reset crosses into ``cfg_clk`` through a third
   ``pue_sync``, and while the port sees both resets it raises the flush and drops the drain whatever
-  their state, which gives the loop a value at power-up. The Interface document therefore requires
-  the two resets, whenever they are low together, to stay so for ten cycles of the slower clock, long
-  enough for the core's answer to settle on the raised flush.
+  their state, which gives the loop a value at power-up. The port sees the core reset for up to one
+  ``clk`` and three ``cfg_clk`` cycles after it ends, so the Interface document requires a register port
+  reset that overlaps the core reset, or begins within that time of its end, to last sixteen cycles of
+  the slower clock, long enough for the core's answer to settle on the raised flush.
 
 The ``clk`` tree has a gated branch for each lane, enabled while the lane has an operand load or a
 valid stage, and one for each SRAM, enabled by the bank's ``ce``. Every gate is an
