@@ -225,3 +225,41 @@ area is the standard-cell area without the SRAMs. Each run has a record of its o
      - 52,032
      - 7,371
      - 0.588
+   * - :doc:`r15_power_up_flush`
+     - 2162c54 (power-up value of the flush loop), on r11's build
+     - 4
+     - ECO to GDS, two rounds; the first refused by sign-off's equiv check, the second set the goals
+     - +25.1 (flow)
+     - 0
+     - +10.2 (flow)
+     - 0
+     - not run
+     - 52,035
+     - 7,371
+     - 0.588
+   * - :doc:`r16_release_1_1`
+     - 2162c54 (release 1.0 and the ECO of release 1.1)
+     - 4
+     - ``make signoff`` from a clean clone: SIGNOFF PASS for release 1.0 and for the ECO, every own check
+       passed
+     - +37.2
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 52,035
+     - 7,371
+     - 0.588
+   * - :doc:`r16_release_1_1` (r17)
+     - 9ae67b3 (as r16, with the unit bench's reset-rule families)
+     - 4
+     - ``make signoff`` from a clean clone: SIGNOFF PASS for release 1.0 and for the ECO, every own check
+       passed; layouts byte for byte r16's
+     - +37.2
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 52,035
+     - 7,371
+     - 0.588

@@ -27,17 +27,17 @@ pue_eco,bench_tone_cycles,68
 pue_eco,bench_tone_cycles_1_line,68
 pue_eco,bench_workload_end_ns,7647.5
 pue_eco,bench_workload_start_ns,2751.5
-pue_eco,cell_area_um2,7370.54
+pue_eco,cell_area_um2,7371.4
 pue_eco,core_area_um2,27098.3
 pue_eco,die_area_um2,27833.8
-pue_eco,excepted_endpoints,628
-pue_eco,exceptions,30
-pue_eco,hold_slack_ns,0.007334
+pue_eco,excepted_endpoints,632
+pue_eco,exceptions,34
+pue_eco,hold_slack_ns,0.007749
 pue_eco,max_delays_ns,16
 pue_eco,period_ns,1
-pue_eco,power_mw,65.7747
+pue_eco,power_mw,65.7755
 pue_eco,setup_slack_ns,0.037173
-pue_eco,synth_cells,40814
-pue_eco,timed_endpoints,32340
+pue_eco,synth_cells,40848
+pue_eco,timed_endpoints,32348
 pue_eco,tone_slot_lane_cycles,272
-pue_eco,wire_length_um,551366
+pue_eco,wire_length_um,551536

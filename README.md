@@ -10,37 +10,34 @@ It is one flat block in ASAP7 at 1.0 GHz. The design is described in `doc/plan.r
 registers in `doc/interface.rst`, the review findings in `doc/design_review.rst`, and what chip
 integration receives in `doc/integration.rst`.
 
-![Routed block](runs/r14_final.png)
+![Routed block](runs/r16_final.png)
 
-The routed block of release 1.1 (run r14), every cell in the colour of its unit (cell counts from the
+The routed block of release 1.1 (runs r16 and r17), every cell in the colour of its unit (cell counts from the
 routed DEF):
 
 | Unit | Colour | Cells |
 |---|---|---|
-| Lanes | red | 13,669 |
+| Lanes | red | 13,667 |
 | Column scaler | orange | 12,851 |
 | Pivot unit | olive | 5,209 |
 | Crossbar and SRAM channels | green | 6,613 |
 | Sequencer | purple | 2,854 |
 | Pass-through | cyan | 5,149 |
 | Streams | brown | 3,881 |
-| Register port | pink | 908 |
+| Register port | pink | 916 |
 | Word pack and core reset | lime | 499 |
 | Clock tree | black | 396 |
 | SRAMs | blue | 6 |
 
-**Release 1.1 (commit 73e720c). Status: not signed off.** Release 1.1 is release 1.0 with a
-register-port handshake that holds at any ratio of `clk` to `cfg_clk`, made as an ECO on release 1.0's
-final database (`doc/interface.rst`, Register port and Resets; `doc/design_review.rst`, Register port
-ECO). `make signoff SIGNOFF_OPTIONS=--record` from a clean checkout of commit 73e720c, run r14, rebuilt
-release 1.0 and signed it off (`signoff/pue.toml`: SIGNOFF PASS, every own check passed), then ran the ECO
-and signed that off (`signoff/pue_eco.toml`: SIGNOFF PASS, 29 checks with the frozen comparison against
-release 1.0's final layout and its goals). It also wrote both configurations' figures to
-`runs/signoff.csv`. One own check fails on the ECO: the four-state check, in which no register access
-completes from an all-unknown start, because the register port's flush loop has no reset value since the
-fix of review row ER-6. It stands in `signoff/pending` with its figures and cause
-(`runs/r14_release_1_1.rst`). Later commits add the unit bench's drain family, records and documents, and
-change nothing that is built.
+**Release 1.1 (commit 9ae67b3). Status: signed off.** Release 1.1 is release 1.0 with a register-port
+handshake that holds at any ratio of `clk` to `cfg_clk`, made as an ECO on release 1.0's final database
+(`doc/interface.rst`, Register port and Resets; `doc/design_review.rst`, Register port ECO). `make
+signoff SIGNOFF_OPTIONS=--record` from a clean checkout of commit 9ae67b3, run r17, rebuilt release 1.0
+and signed it off (`signoff/pue.toml`: SIGNOFF PASS), then ran the ECO and signed that off
+(`signoff/pue_eco.toml`: SIGNOFF PASS, with the frozen comparison against release 1.0's final layout and
+the ECO's goals), and every own check passed on both (`runs/r16_release_1_1.rst`). It also wrote both
+configurations' figures to `runs/signoff.csv`. Run r16, on commit 2162c54, gave the same layouts and
+verdicts, and in it the lock check passed too, which r17's clone could not run. Later commits hold records and documents only, and change nothing that is built.
 
 **Release 1.0 (commit 69b5812)** stays buildable: its RTL, constraints, testbench and layout scripts are
 unchanged, `make views` and the stage targets build it into `build/pue`, and `make signoff` signs it off
@@ -54,7 +51,7 @@ freeze and frozen outline).
 
 ## Targets and measured results
 
-Figures of release 1.1 from run r14 (`make signoff`, commit 73e720c), sign-off of the ECO
+Figures of release 1.1 from run r17 (`make signoff`, commit 9ae67b3), sign-off of the ECO
 configuration. Release 1.0's figures from r11 are in its record. Figures marked (estimate) rest on the
 SRAM's typical-only Liberty, which the constraints derate by 10% (0.90 early, 1.10 late) at every corner,
 or on the specification's 5 mW per SRAM.
@@ -62,9 +59,9 @@ or on the specification's 5 mW per SRAM.
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Core clock | 1.0 GHz at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | setup slack +37.2 ps, both modes, every corner, extracted | sign-off slack |
-| Hold | met at SS and FF, 8 ps uncertainty | hold slack +7.3 ps (FF), both modes | sign-off slack |
+| Hold | met at SS and FF, 8 ps uncertainty | hold slack +7.7 ps (FF), both modes | sign-off slack |
 | Configuration clock | 200 MHz, asynchronous, 2.0 ns port delays | met; crossings bounded and listed, the flush and its acknowledge among them | sign-off slack and crossings |
-| Register port | every reset alone, in mid-traffic, and an access in the first cycle after it | every `cfg_ack` belongs to the held access at `clk`:`cfg_clk` of 5:1, 1:1 and 1:4, every phase; release 1.0 fails the same tests | unit bench and `test=cfg_handshake` (`runs/r13_eco_second_round.rst`) |
+| Register port | every reset alone, in mid-traffic, and an access in the first cycle after it | every `cfg_ack` belongs to the held access at `clk`:`cfg_clk` of 5:1, 1:1 and 1:4, every phase, also after both resets and from random power-up values; release 1.0 fails the same tests | unit bench and `test=cfg_handshake` (`runs/r13_eco_second_round.rst`, `runs/r15_power_up_flush.rst`) |
 | Port budgets | streams 400 ps, pass-through 450 ps in and 500 ps out | met | sign-off slack and clocks |
 | Pivot chain | at most 34 cycles | 20 cycles at 2 and 4 lanes | latency check |
 | Element update | at most 8 cycles | 8 cycles at 2 and 4 lanes | latency check |
@@ -72,17 +69,17 @@ or on the specification's 5 mW per SRAM.
 | Tone slot | 272/LANES cycles | 68 cycles at 4 lanes (68 x 4 = 272) | bench workload figure |
 | SLVT share | at most 25% of cells | 6.5% of placed cells | SLVT check on the final DEF |
 | Fanout after cloning | at most 24 loads on pivot-row, scaled-column and lane-enable registers | at most 7, no register cloned (`doc/cloned_registers.rst`) | fanout check on the final netlist |
-| Placed cells | about 50,000 | 52,032 (no taps or fill) | sign-off placement |
+| Placed cells | about 50,000 | 52,035 (no taps or fill) | sign-off placement |
 | Outline | about 1.6:1, 53% starting utilization, frozen at RTL freeze | 1.60:1, 53.0% starting, 58.8% routed, die 27,833.8 um2 | floorplan check, sign-off goals |
 | Static IR drop | at most 3% per rail, 5 mW per SRAM | 1.97% (13.8 mV) (estimate) | sign-off ir |
 | Power | (workload) | 65.8 mW on the sustained workload (estimate) | sign-off power |
 | Routing | signals on M1 to M7, power on M8 and M9 | routed clean, 0 router violations; DRC and LVS pass | sign-off routing, drc, lvs |
-| Scan | full scan, 16 chains | 16 chains (15 core, 1 cfg_clk), 7,312 flops, all shift correctly | scan shift simulation on the routed netlist |
+| Scan | full scan, 16 chains | 16 chains (15 core, 1 cfg_clk), 7,314 flops, all shift correctly | scan shift simulation on the routed netlist |
 | Function | bit-exact against the reference model | bench (12 runs), gate-level simulation, coverage, mutants pass; final netlist proved equal to the patched RTL | sign-off function checks, equivalence |
-| Four-state after reset | no control output unknown after reset | FAILS on the ECO: no access completes from an all-unknown start; `cfg_ack` unknown at 403 of 415 samples in the netlist (release 1.0 passes) | four-state check, `signoff/pending` |
-| ECO | changes only what the patch needs | 78 cells added, 89 removed, 0 resized, 0 moved, 295 nets routed again; ports, pins, outline, placement and clock tree otherwise as in release 1.0 | sign-off frozen and goals |
+| Four-state after reset | no control output unknown after reset | no control output unknown after both resets, and every access completes, on the RTL and the final netlist | four-state check |
+| ECO | changes only what the patch needs | 83 cells added, 91 removed, 0 resized, 0 moved, 308 nets routed again, each at its goal; ports, pins, outline, placement and clock tree otherwise as in release 1.0 | sign-off frozen and goals |
 
-Sign-off's rtl check notes that 733 of 23,471 compare points of the ECO's netlist (the lanes'
+Sign-off's rtl check notes that 733 of 23,477 compare points of the ECO's netlist (the lanes'
 partial products) rest on 20,000 random cycles and are not proved there. The equivalence checker
 proves the ECO's final netlist equal to the patched RTL (`make eco-equivalence`, in `make signoff`),
 and sign-off's equiv check proves it equal to the patched synthesis with no point open, so those points
@@ -91,11 +88,8 @@ are proved. For release 1.0 the same holds with CI's equivalence job on the plac
 Run records are in `runs/`, with one table of every run in `runs/runs.rst`; `runs/signoff.csv` holds
 the figures of the last recorded sign-off run.
 
-Closed: every target above but the four-state check, and the register port's reliance on `clk` being
-several times faster than `cfg_clk`, which release 1.0 had. Open:
-
-- The four-state check on the ECO (`signoff/pending`, `eco-four-state`). A power-up definition of the
-  flush loop that keeps ER-6 closed is the next change.
+Closed: every target above, and the register port's reliance on `clk` being several times faster than
+`cfg_clk`, which release 1.0 had. `signoff/pending` is empty. Open:
 
 - The units other than the SRAMs, the pins and the pass-through are placed where the placer puts them,
   which differs from the plan's first-cut regions. Two trials of the plan's arrangement missed: register
@@ -104,12 +98,18 @@ several times faster than `cfg_clk`, which release 1.0 had. Open:
 - Two mutants of the engine survive that are equivalent at the ports (`doc/plan.rst`, Verification). Of
   the register-port test mutants, one survives: a core that answers the flush without waiting for its
   request and acknowledge to fall, which does not show at the ports (`runs/r13_eco_second_round.rst`).
-- At power-up both resets must be held together for ten cycles of the slower clock; a shorter power-up
-  reset is not tested (`doc/interface.rst`, Resets).
-- Hold margin is smallest on the pass-through input, +7.3 ps at FF.
-- Sign-off's DRC checks a fifth of the die's 308 windows a run. On the 1.1 layout ten draws covered 205
-  windows, all clean, and the rest (mostly over the SRAMs) is unchecked (`runs/r14_release_1_1.rst`); no timing of the block inside the chip has been run (`doc/integration.rst`, Not run or not
-  checked).
+  Sign-off's mutant analysis of the ECO in r17 left these three (survivors 93, 99 and 100).
+- Release 1.1 puts two rules on the chip's reset control: both resets held together for sixteen cycles
+  of the slower clock at power-up and whenever they are low together, and a register port reset that
+  begins within two `clk` and four `cfg_clk` cycles after `rst_n` rises held as long
+  (`doc/interface.rst`, Resets). The unit bench shows the port failing with much shorter overlaps, and
+  the top-level bench and the four-state check hold both resets for less than the rule at their start,
+  where it does no harm (`runs/r16_release_1_1.rst`).
+- Hold margin is smallest on the pass-through input, +7.7 ps at FF (+7.3 ps in release 1.0).
+- Sign-off's DRC checks a fifth of the die's 308 windows a run. On release 1.1's layout four draws
+  covered 140 windows, all clean, and the rest (mostly over the SRAMs) is unchecked
+  (`runs/r16_release_1_1.rst`).
+- No timing of the block inside the chip has been run (`doc/integration.rst`, Not run or not checked).
 
 ## Building and testing
 
@@ -130,7 +130,7 @@ and its hand-off views (`make views`: LEF, Liberty for SS, TT and FF, netlist, S
 whole sign-off and the own checks. It then runs the functional ECO of release 1.1 on that final database
 (`make eco-sources`, `eco-synth`, `eco-patch`, `eco-layout`, `eco-finish`, `eco-gds`, `eco-views`) and
 signs off the ECO configuration with the own checks on its netlists (`make eco-signoff`, `eco-checks`).
-It takes about 80 minutes (run r14). Every layout stage runs on 8 threads, pinned in the Makefile, so a
+It takes about 55 to 66 minutes (runs r16 and r17). Every layout stage runs on 8 threads, pinned in the Makefile, so a
 layout repeats exactly. `SIGNOFF_OPTIONS=--record` writes both configurations' figures to
 `runs/signoff.csv`; `SIGNOFF_OPTIONS=--release` applies sign-off's release bars, which refuse
 `--record`. Other targets: `make synth`, `make place`, `make cts`, `make route`, `make eco`, `make
