@@ -123,7 +123,7 @@ sign-off run on the placed DEF, the equivalence proof of the placed netlist agai
 shift and four-state simulations on the placed netlist, and the SLVT and fanout checks, each own check
 with its self-test. A fourth group applies the ECO's patches and runs sign-off's function checks, the
 unit benches and the early sign-off run on the patched sources. The groups run side by side. On a clean
-checkout it passed 25 of 25 steps in 29 minutes (commit caf595e, beside a sign-off run).
+checkout with an empty HOME it passed 25 of 25 steps in 14 minutes (commit 7291226).
 
 `make signoff` rebuilds release 1.0 from the RTL to GDS, through the ECO stage on the routed database,
 and its hand-off views (`make views`: LEF, Liberty for SS, TT and FF, netlist, SPEF, SDC), and runs the
