@@ -817,8 +817,8 @@ The survivors are:
   In that window the register therefore holds what the first word loaded. The same two runs pass with
   this mutation applied by hand.
 
-The mutant analysis of release 1.1 (run r14, ECO configuration) passes both bars with these two and one
-more survivor, also equivalent at the ports:
+The mutant analysis of release 1.1 (runs r14 and r17, ECO configuration) passes both bars with these
+two and one more survivor, also equivalent at the ports:
 
 - ``core_ack`` stuck at 0 in the core's flush acknowledge, so the core answers a flush once it sees the
   request low, without waiting for its own acknowledge to fall. The acknowledge then falls at the same
