@@ -826,7 +826,9 @@ two and one more survivor, also equivalent at the ports:
   cannot act on it: the request is already low, so nothing completes, and the port lowers the flush
   and waits for the flush acknowledge to fall before it captures again, a full crossing each way, by
   which time the acknowledge has fallen too. The capture also waits for the synchronized acknowledge to
-  be low. The register port's unit bench passes with this mutation, at every ratio and phase.
+  be low. The register port's unit bench passes with this mutation, at every ratio and phase, and so do
+its families for both resets, power-up from random flop values and a port reset just after a core reset
+(applied by hand to release 1.1's patched RTL: 49,974,837 checks, 0 failed).
 
 The bench run of the same date passes all nine runs with the new cases (13 of 13 items, tone slot 68
 cycles).
