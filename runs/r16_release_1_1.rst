@@ -81,12 +81,14 @@ DRC windows
 -----------
 
 Sign-off's DRC runs on a fifth of the die's 308 windows of about 10 um, drawn by seed and weighted
-toward the windows that hold most. On r17's 1.1 layout the default draw and the draws of seeds 1 to 3
-(``signoff run signoff/pue_eco.toml --only drc --seed N``, each with its own output folder) all passed,
-and together covered 140 of the 308 windows, counted by the position of the cells in each window's cut.
-The windows never drawn lie mostly over the SRAM row, which the GDS holds as empty cells under the supply
-straps. They are not checked on this layout. r14's ten draws on the earlier 1.1 layout, which differs
-only around the register port, covered 205 windows.
+toward the windows that hold most. On r17's 1.1 layout the default draw and the draws of seeds 1 to 20
+(``signoff run signoff/pue_eco.toml --only drc --seed N``, each with its own output folder) all passed
+(``PASS drc 3 of 3 items passed``, 0 violations), and the release run's draw was the default one again.
+Together they covered about 203 of the 308 windows, counted by the centre of the cells in each window's
+cut, so the count may be off by a window or two. Of the 105 windows never drawn, 95 lie in the rows over
+the SRAM row (above y = 47 um), most of them over the SRAMs, which the GDS holds as empty cells under the
+supply straps, and 10 below it. The draws added one or two new windows each by the end. The windows never
+drawn are not checked on this layout.
 
 Release bars
 ------------

@@ -106,8 +106,8 @@ Closed: every target above, and the register port's reliance on `clk` being seve
   the top-level bench and the four-state check hold both resets for less than the rule at their start,
   where it does no harm (`runs/r16_release_1_1.rst`).
 - Hold margin is smallest on the pass-through input, +7.7 ps at FF (+7.3 ps in release 1.0).
-- Sign-off's DRC checks a fifth of the die's 308 windows a run. On release 1.1's layout four draws
-  covered 140 windows, all clean, and the rest (mostly over the SRAMs) is unchecked
+- Sign-off's DRC checks a fifth of the die's 308 windows a run. On release 1.1's layout 21 draws
+  covered about 203 windows, all clean, and the rest (95 of them over the SRAM row) is unchecked
   (`runs/r16_release_1_1.rst`).
 - No timing of the block inside the chip has been run (`doc/integration.rst`, Not run or not checked).
 
