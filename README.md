@@ -52,7 +52,7 @@ freeze and frozen outline).
 ## Targets and measured results
 
 Figures of release 1.1 from run r17 (`make signoff`, commit 9ae67b3), sign-off of the ECO
-configuration. Release 1.0's figures from r11 are in its record. Figures marked (estimate) rest on the
+configuration and the own checks in it, unless the Source column names another run's record. Release 1.0's figures from r11 are in its record. Figures marked (estimate) rest on the
 SRAM's typical-only Liberty, which the constraints derate by 10% (0.90 early, 1.10 late) at every corner,
 or on the specification's 5 mW per SRAM.
 
