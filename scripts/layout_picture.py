@@ -259,4 +259,5 @@ def main():
     draw(text, cells, unit_of, sizes, png_file, width)
 
 
-main()
+if __name__ == "__main__":
+    main()
