@@ -19,11 +19,11 @@ perl -0pe 's/(module \S+ \([^;]*?),\s*scan_out\s*\)/$1)/s; s/(module \S+ \([^;]*
 gatesyn ref --top "$TOP" -G LANES="$LANES" --threads "$THREADS" --remove-port scan_out \
   $(for library in $LIB_FILES; do echo --lib "$library"; done) \
   --findings "$work/in/ref.findings" -o "$work/in/ref.v" $RTL_FILES > "$work/reference.log" 2>&1
-cp -r "$BUILD_DIR/synth_stages" "$work/in/stages"
+cp -r "${HINTS_DIR:-$BUILD_DIR/synth_stages}" "$work/in/stages"
 
 # JOB
 libraries=$(for library in $LIB_FILES; do printf "'%s', " "$library"; done)
-sed -e "s|@TOP@|$TOP|g" -e "s|@LIBS@|${libraries%, }|" -e "s|@THREADS@|$THREADS|" tools/eqcheck.yaml.in > "$work/job.yaml"
+sed -e "s|@TOP@|$TOP|g" -e "s|@LIBS@|${libraries%, }|" -e "s|@THREADS@|$THREADS|" "${EQ_JOB:-tools/eqcheck.yaml.in}" > "$work/job.yaml"
 
 cd "$work"
 eqcheck --config job.yaml
