@@ -269,7 +269,8 @@ picture-routed: $(BUILD)/final.def
 
 # SIGN-OFF
 # Brings every stage up to date through the GDS and the views, then runs the sign-off command and the
-# project's own checks, on the routed design where they take one, for release 1.0 and then for its ECO.
+# project's own checks, on the routed design where they take one, for release 1.0, then for its ECO and then
+# for release 1.2.
 # Every check runs; the target fails at the end if any of them failed.
 # SIGNOFF_OPTIONS=--release applies sign-off's release bars. The figures in runs/signoff.csv are written by a
 # sign-off run of their own (--record) on the same build, because a release compares its figures with them.
@@ -287,8 +288,17 @@ signoff: $(BUILD)/final.gds views
 	  --list $(BUILD)/cloned_registers.rst || echo fanout >> $(SIGNOFF_FAILED)
 	tests/latency/run.sh $(BUILD)/latency || echo latency >> $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory eco-signoff || echo eco >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory power-signoff || echo release-1.2 >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory release-defs || echo release-defs >> $(SIGNOFF_FAILED)
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: failed: $$(tr '\n' ' ' < $(SIGNOFF_FAILED))"; exit 1; fi
-	@echo "signoff: the sign-off command and every own check passed, on release 1.0 and on the ECO"
+	@echo "signoff: the sign-off command and every own check passed, on release 1.0, the ECO and release 1.2"
+
+# Releases 1.0 and 1.1 must come out as in run r17, whose final DEFs' hashes are committed.
+RELEASE_DEFS := runs/r17_final_defs.sha256
+
+.PHONY: release-defs
+release-defs: $(BUILD)/final.def $(ECO)/final.def
+	sha256sum --check $(RELEASE_DEFS)
 
 clean:
 	rm -rf $(BUILD)
@@ -483,3 +493,251 @@ extraction-difference: $(BUILD)/final.def
 	  > $(BUILD)/extraction_signoff.log 2>&1 || { tail -5 $(BUILD)/extraction_signoff.log; exit 1; }
 	python3 scripts/extraction_difference.py $(BUILD)/extraction_flow.rpt $(BUILD)/extraction_signoff.rpt \
 	  --signoff-timing $(EXTRACTION_RUN)/timing
+
+# RELEASE 1.2
+# Release 1.1's RTL and constraints (the patched copy above) built again for lower power: clock gates inferred
+# by synthesis on the RTL's load conditions, every pin where release 1.1's final layout has it, and a clock
+# tree with wider leaf clusters. A stage that differs from 1.0's adds a script of its own from flow/power; every
+# stage runs 1.0's script in 1.2's build folder.
+include tools/power.mk
+
+POWER ?= build/pue_power
+POWER_PINS := flow/power/pins.tsv
+POWER_ENV = BUILD_DIR=$(POWER) SDC_FILE=$(ECO_SDC) SHIFT_SDC_FILE=$(ECO_SHIFT_SDC)
+POWER_INPUTS := $(ECO_SDC) $(ECO_SHIFT_SDC) flow/settings.tcl tools/tools.mk tools/power.mk
+POWER_STAGES := floorplan scan pdn global_place stitch place cts route eco final
+
+# One or more layout scripts in one stage, run in order on 1.2's build folder, with further environment
+# settings in the third argument; the log takes the stage's name.
+define power_stage
+	for script in $(2); do \
+	  $(3) $(POWER_ENV) /usr/bin/time -f "$(1) $$script %e s" -a -o $(POWER)/times.txt $(PNR) $$script >> $(POWER)/$(1).log 2>&1 \
+	    || { tail -20 $(POWER)/$(1).log; exit 1; }; \
+	done
+endef
+
+.PHONY: power power-synth power-place power-cts power-route power-finish power-gds power-views power-global-route \
+        power-early power-equivalence power-pins power-pins-test power-checks power-signoff power-picture \
+        power-estimate power-estimate-test
+
+power: power-place
+
+# SYNTHESIS
+power-synth: $(POWER)/synth.v
+
+$(POWER)/synth.key: $(ECO_SRC)/patched FORCE
+	$(call stamp,$(ECO_RTL) $(ECO_SDC) $(SYNTH_POWER_SCRIPT) tools/tools.mk tools/power.mk,$(LANES) $(LIB_FILES))
+
+$(POWER)/synth.v: $(POWER)/synth.key
+	rm -rf $(POWER)/synth_stages $(POWER)/synth_hints
+	NETLIST=$@ STAGES_DIR=$(POWER)/synth_stages HINTS_DIR=$(POWER)/synth_hints REPORT_DIR=$(POWER) RTL_FILES="$(ECO_RTL)" \
+	  SDC_FILE=$(ECO_SDC) /usr/bin/time -f 'synth %e s' -a -o $(POWER)/times.txt $(SYNTH_POWER) > $(POWER)/synth.log 2>&1 \
+	  || { tail -20 $(POWER)/synth.log; exit 1; }
+	cat $(POWER)/synth_cells.rpt
+
+# FLOORPLAN: 1.0's outline, SRAMs and columns, then every pin from release 1.1's list
+$(POWER)/floorplan.key: $(POWER)/synth.v FORCE
+	$(call stamp,$< flow/floorplan.tcl flow/power/pins.tcl $(POWER_PINS) $(POWER_INPUTS),$(LIB_FILES) $(LEF_FILES))
+
+$(POWER)/floorplan.odb: $(POWER)/floorplan.key
+	rm -f $(POWER)/floorplan.log
+	$(call power_stage,floorplan,flow/floorplan.tcl flow/power/pins.tcl,PIN_LIST=$(POWER_PINS))
+	cat $(POWER)/floorplan.rpt $(POWER)/pins.rpt
+
+# SCAN FLOPS, then the inferred gates' test enables on scan_en
+$(POWER)/scan.key: $(POWER)/floorplan.odb FORCE
+	$(call stamp,$< flow/scan_insert.tcl flow/power/scan_gates.tcl $(POWER_INPUTS),)
+
+$(POWER)/scan.odb: $(POWER)/scan.key
+	rm -f $(POWER)/scan.log
+	$(call power_stage,scan,flow/scan_insert.tcl flow/power/scan_gates.tcl)
+
+# POWER GRID AND GLOBAL PLACEMENT: 1.0's scripts
+$(POWER)/pdn.key: $(POWER)/scan.odb FORCE
+	$(call stamp,$< flow/pdn.tcl $(POWER_INPUTS),)
+
+$(POWER)/pdn.odb: $(POWER)/pdn.key
+	rm -f $(POWER)/pdn.log
+	$(call power_stage,pdn,flow/pdn.tcl)
+
+$(POWER)/global_place.key: $(POWER)/pdn.odb FORCE
+	$(call stamp,$< flow/global_place.tcl $(POWER_INPUTS),)
+
+$(POWER)/global_place.odb: $(POWER)/global_place.key
+	rm -f $(POWER)/global_place.log
+	$(call power_stage,global_place,flow/global_place.tcl)
+
+# SCAN STITCHING, then stronger drivers inside the scan_en tree
+$(POWER)/stitch.key: $(POWER)/global_place.odb FORCE
+	$(call stamp,$< flow/scan_stitch.tcl flow/power/scan_enable_drive.tcl $(POWER_INPUTS),)
+
+$(POWER)/stitch.odb: $(POWER)/stitch.key
+	rm -f $(POWER)/stitch.log
+	$(call power_stage,stitch,flow/scan_stitch.tcl flow/power/scan_enable_drive.tcl)
+	cat $(POWER)/scan_chains.rpt
+
+# PLACEMENT: 1.0's script
+power-place: $(POWER)/place.def
+
+$(POWER)/place.key: $(POWER)/stitch.odb FORCE
+	$(call stamp,$< flow/place.tcl $(POWER_INPUTS),)
+
+$(POWER)/place.def: $(POWER)/place.key
+	rm -f $(POWER)/place.log
+	$(call power_stage,place,flow/place.tcl)
+	head -2 $(POWER)/place.rpt
+	cat $(POWER)/place_cells.rpt
+
+# CLOCK TREE: 1.0's script, with the tree builder's options of 1.2
+power-cts: $(POWER)/cts.odb
+
+$(POWER)/cts.key: $(POWER)/place.def FORCE
+	$(call stamp,$(POWER)/place.odb flow/cts.tcl $(POWER_INPUTS),$(LIB_FILES_FAST) $(POWER_CTS_ARGS))
+
+$(POWER)/cts.odb: $(POWER)/cts.key
+	rm -f $(POWER)/cts.log
+	$(call power_stage,cts,flow/cts.tcl,CTS_ARGS="$(POWER_CTS_ARGS)")
+	cat $(POWER)/cts.rpt
+
+# ROUTING: 1.0's script with the kit's delay cells in hold repair
+power-route: $(POWER)/route.odb
+
+$(POWER)/route.key: $(POWER)/cts.odb FORCE
+	$(call stamp,$< flow/power/route.tcl $(POWER_INPUTS),$(LIB_FILES_FAST))
+
+$(POWER)/route.odb: $(POWER)/route.key
+	rm -f $(POWER)/route.log
+	$(call power_stage,route,flow/power/route.tcl)
+	cat $(POWER)/route.rpt
+
+power-global-route: $(POWER)/cts.odb
+	rm -f $(POWER)/global_route.log
+	$(call power_stage,global_route,flow/power/route.tcl,GLOBAL_ROUTE_ONLY=1)
+	cat $(POWER)/global_route.rpt
+
+# ECO ON THE ROUTED DESIGN: 1.0's script
+$(POWER)/eco.key: $(POWER)/route.odb FORCE
+	$(call stamp,$< flow/eco.tcl $(POWER_INPUTS),$(LIB_FILES_FAST))
+
+$(POWER)/eco.odb: $(POWER)/eco.key
+	rm -f $(POWER)/eco.log
+	$(call power_stage,eco,flow/eco.tcl)
+	cat $(POWER)/eco.rpt $(POWER)/eco_changes.rpt
+
+# FILL, OUTPUTS, GDS AND VIEWS
+power-finish: $(POWER)/final.def
+
+$(POWER)/finish.key: $(POWER)/eco.odb FORCE
+	$(call stamp,$< flow/finish.tcl $(POWER_INPUTS),$(LIB_FILES_FAST))
+
+$(POWER)/final.def: $(POWER)/finish.key
+	rm -f $(POWER)/finish.log
+	$(call power_stage,finish,flow/finish.tcl)
+	cat $(POWER)/final.rpt $(POWER)/final_cells.rpt
+
+$(POWER)/final.odb $(POWER)/final.v $(POWER)/final.sdc: $(POWER)/final.def ;
+
+power-gds: $(POWER)/final.gds
+
+$(POWER)/gds.key: $(POWER)/final.def FORCE
+	$(call stamp,$< flow/gds.py,)
+
+$(POWER)/final.gds: $(POWER)/gds.key
+	$(PYTHON_EXE) flow/gds.py $(POWER)/final.def $@ $(TOP) > $(POWER)/gds.log 2>&1 || { tail -20 $(POWER)/gds.log; exit 1; }
+	tail -1 $(POWER)/gds.log
+
+POWER_VIEW_FILES := $(foreach corner,$(VIEW_CORNERS),$(POWER)/views/$(TOP)_$(corner).lib)
+
+power-views: $(POWER_VIEW_FILES) $(POWER)/final.gds
+
+$(POWER)/views.key: $(POWER)/final.def FORCE
+	$(call stamp,$(POWER)/final.odb flow/views.tcl $(POWER_INPUTS),$(LIB_FILES_TYPICAL) $(LIB_FILES_FAST))
+
+$(POWER)/views/$(TOP)_%.lib: $(POWER)/views.key
+	$(POWER_ENV) VIEW_CORNER=$* $(PNR) flow/views.tcl > $(POWER)/views_$*.log 2>&1 || { tail -20 $(POWER)/views_$*.log; exit 1; }
+
+# PINS AGAINST RELEASE 1.1'S
+# The placed DEF's pins must equal the list; the check must fail on copies with a pin moved, swapped or lost.
+POWER_PIN_DEF ?= $(POWER)/place.def
+
+power-pins: $(POWER_PIN_DEF)
+	python3 scripts/pin_list.py check $< $(POWER_PINS)
+
+power-pins-test: $(POWER_PIN_DEF)
+	python3 scripts/pin_list.py check --self-test $< $(POWER_PINS)
+
+# EQUIVALENCE
+# 1.2's netlist against release 1.1's RTL, with 1.2's synthesis hints, which take the inferred gates as enables.
+POWER_EQ_DB ?= $(POWER)/place.odb
+
+power-equivalence: $(POWER_EQ_DB)
+	$(POWER_ENV) RTL_FILES="$(ECO_RTL)" HINTS_DIR=$(POWER)/synth_hints EQ_JOB=$(EQ_POWER_JOB) \
+	  $(EQ_RUN) $< $(realpath $(POWER))/equivalence
+
+# POWER ESTIMATE
+# The locked workload simulated on the netlist of one stage's database gives the activity for a power report
+# of that database at TT, to judge a change before routing. POWER_STAGE names the database; without a SPEF the
+# wires are estimated from the placement.
+POWER_STAGE ?= cts
+POWER_ESTIMATE = $(POWER)/estimate/$(POWER_STAGE)
+
+power-estimate: $(ECO_SRC)/patched
+	test -f $(POWER)/$(POWER_STAGE).odb
+	mkdir -p $(POWER_ESTIMATE)
+	NETLIST_DATABASE=$(POWER)/$(POWER_STAGE).odb NETLIST_FILE=$(POWER_ESTIMATE)/netlist.v $(PNR) tests/scan/write_netlist.tcl \
+	  > $(POWER_ESTIMATE)/netlist.log 2>&1 || { tail -20 $(POWER_ESTIMATE)/netlist.log; exit 1; }
+	cd $(ECO_SRC) && python3 tests/power/run.py $(abspath $(POWER_ESTIMATE))/netlist.v --build $(abspath $(POWER_ESTIMATE))
+	$(POWER_ENV) POWER_DB=$(POWER)/$(POWER_STAGE).odb POWER_ACTIVITY=$(POWER_ESTIMATE)/activity.saif \
+	  POWER_REPORT=$(POWER_ESTIMATE)/power.rpt $(PNR) flow/power/power_report.tcl > $(POWER_ESTIMATE)/power.log 2>&1 \
+	  || { tail -20 $(POWER_ESTIMATE)/power.log; exit 1; }
+	cat $(POWER_ESTIMATE)/power.rpt
+
+# The activity run must fail on a netlist with its clock cut, a bench without the window and an empty
+# activity file; the report on a cut-off activity file and on one with the clock alone.
+power-estimate-test: $(ECO_SRC)/patched $(POWER)/place.def
+	mkdir -p $(POWER)/estimate/test
+	NETLIST_DATABASE=$(POWER)/place.odb NETLIST_FILE=$(POWER)/estimate/test/netlist.v $(PNR) tests/scan/write_netlist.tcl \
+	  > $(POWER)/estimate/test/netlist.log 2>&1 || { tail -20 $(POWER)/estimate/test/netlist.log; exit 1; }
+	cd $(ECO_SRC) && python3 tests/power/run.py $(abspath $(POWER))/estimate/test/netlist.v --build $(abspath $(POWER))/estimate/test \
+	  --self-test
+	cd $(ECO_SRC) && python3 tests/power/run.py $(abspath $(POWER))/estimate/test/netlist.v --build $(abspath $(POWER))/estimate/test
+	$(POWER_ENV) POWER_DB=$(POWER)/place.odb POWER_ACTIVITY=$(POWER)/estimate/test/activity.saif \
+	  POWER_REPORT=$(POWER)/estimate/test/power.rpt POWER_TEST=$(POWER)/estimate/test/report_test $(PNR) flow/power/power_report.tcl
+
+power-early: $(POWER)/place.def
+	signoff run signoff/$(TOP)_power.toml --early $< --out $(POWER)/early
+
+power-picture: $(POWER)/final.def
+	$(PYTHON_EXE) scripts/layout_picture.py $< $(POWER)/final.png 800
+
+# SIGN-OFF OF RELEASE 1.2
+# Sign-off of 1.2's configuration and the project's own checks on its netlists, run from the patched sources
+# as for the ECO. Every check runs; the target fails at the end if any of them failed.
+POWER_FAILED := $(POWER)/signoff_failed.txt
+POWER_CHECKS_FAILED := $(POWER)/checks_failed.txt
+
+power-signoff: $(POWER)/final.gds power-views
+	rm -f $(POWER_FAILED)
+	signoff run signoff/$(TOP)_power.toml --out build/signoff/$(TOP)_power $(SIGNOFF_OPTIONS) || echo sign-off >> $(POWER_FAILED)
+	$(MAKE) --no-print-directory power-checks || echo own-checks >> $(POWER_FAILED)
+	@if [ -s $(POWER_FAILED) ]; then echo "power-signoff: failed: $$(tr '\n' ' ' < $(POWER_FAILED))"; exit 1; fi
+	@echo "power-signoff: the sign-off command and every own check passed on release 1.2"
+
+power-checks: $(POWER)/final.def
+	rm -f $(POWER_CHECKS_FAILED)
+	CHECK_DEF=$(POWER)/final.def openroad -no_init -exit scripts/check_floorplan.tcl > $(POWER)/check_floorplan.log 2>&1 \
+	  && tail -2 $(POWER)/check_floorplan.log || { grep -E '^(FAIL|Error)' $(POWER)/check_floorplan.log; echo floorplan >> $(POWER_CHECKS_FAILED); }
+	python3 scripts/pin_list.py check $(POWER)/final.def $(POWER_PINS) || echo pins >> $(POWER_CHECKS_FAILED)
+	$(POWER_ENV) CLOCK_DB=$(POWER)/final.odb CLOCK_REPORT=$(POWER)/clock.rpt $(PNR) scripts/clock_report.tcl \
+	  > $(POWER)/clock_report.log 2>&1 && cat $(POWER)/clock.rpt || { tail -5 $(POWER)/clock_report.log; echo clock-report >> $(POWER_CHECKS_FAILED); }
+	cd $(ECO_SRC) && $(ECO_CHECK_ENV) python3 tests/scan/run.py $(abspath $(POWER))/final.v --chains $(abspath $(POWER))/scan_chains.rpt \
+	  --build $(abspath $(POWER))/scan_shift || echo scan-shift >> $(abspath $(POWER_CHECKS_FAILED))
+	cd $(ECO_SRC) && $(ECO_CHECK_ENV) python3 tests/xprop/run.py --netlist $(abspath $(POWER))/final.v --lanes $(LANES) \
+	  --build $(abspath $(POWER))/xprop || echo xprop >> $(abspath $(POWER_CHECKS_FAILED))
+	python3 scripts/check_slvt.py $(POWER)/final.def || echo slvt >> $(POWER_CHECKS_FAILED)
+	python3 scripts/check_fanout.py --before $(POWER)/synth.v --after $(POWER)/final.v \
+	  --list $(POWER)/cloned_registers.rst || echo fanout >> $(POWER_CHECKS_FAILED)
+	cd $(ECO_SRC) && tests/latency/run.sh $(abspath $(POWER))/latency || echo latency >> $(abspath $(POWER_CHECKS_FAILED))
+	$(MAKE) --no-print-directory power-equivalence POWER_EQ_DB=$(POWER)/final.odb || echo equivalence >> $(POWER_CHECKS_FAILED)
+	@if [ -s $(POWER_CHECKS_FAILED) ]; then echo "power-checks: failed: $$(tr '\n' ' ' < $(POWER_CHECKS_FAILED))"; exit 1; fi
+	@echo "power-checks: every own check passed on release 1.2's netlists"

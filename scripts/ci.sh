@@ -52,7 +52,8 @@ own() {
 
 # GROUPS
 # Four groups share nothing but the checkout and run side by side: the sign-off of the function, the model and
-# unit benches, the flow with the checks on its placed netlist, and the ECO. Each group's steps run in order.
+# unit benches, the flow with the checks on its placed netlist, and the ECO with release 1.2. Each group's
+# steps run in order.
 function_group() {
   step "function" signoff run signoff/pue.toml --only lock,design,bench,coverage,mutants --out build/signoff/function
 }
@@ -90,6 +91,19 @@ eco_group() {
   step "eco unit benches" build/pue_eco/src/tests/unit/run.sh build/eco_unit
   step "eco synthesis" make eco-synth
   step "eco early" signoff run signoff/pue_eco.toml --early build/pue_eco/synth.v --out build/signoff/eco_early
+  release_1_2_steps
+}
+
+# Release 1.2 from the ECO's patched sources through placement: the pins against release 1.1's list, sign-off's
+# early run on the placed DEF and the equivalence of the placed netlist with release 1.1's RTL. It follows the
+# ECO's steps, which copy the sources that it reads.
+release_1_2_steps() {
+  step "release 1.2 placement" make power-place
+  step "release 1.2 pins" make power-pins
+  step "release 1.2 pins self-test" make power-pins-test
+  step "release 1.2 early" make power-early
+  step "release 1.2 equivalence" make power-equivalence
+  step "release 1.2 power estimate self-test" make power-estimate-test
 }
 
 start=$SECONDS

@@ -222,6 +222,15 @@ def register_name(name):
     return re.sub(r"(\[\d+\])+$", "", name)
 
 
+# The flop type that synthesis appends tells whether the RTL loads the register under a condition: the types
+# with an enable ($_DFFE_PP_, $_SDFFE_PP0P_, $_SDFFCE_PP0P_ and the like) carry an E after the flip-flop name.
+def has_enable(name):
+    kind = re.search(r"\$_(S?DFFC?E?)_", plain(name))
+    if not kind:
+        fail("register %s has no flop type in its name" % plain(name))
+    return kind.group(1).endswith("E")
+
+
 # REPORT TABLES
 def table(headers, rows, right=None):
     right = right or [False] + [True] * (len(headers) - 1)
@@ -362,6 +371,7 @@ def breakdown(run, def_file):
         units = sorted({unit_of.get(name, layout_picture.unassigned[0]) for name in members})
         ports = sorted({clock_of[name][0] for name in members})
         gated = sum(1 for name in members if clock_of[name][1])
+        enabled = sum(1 for name in members if has_enable(name))
         if any(port not in clock_periods_ns for port in ports):
             fail("register %s is clocked from %s, which has no period" % (group, ", ".join(ports)))
         rates = [toggles_of[name] * clock_periods_ns[clock_of[name][0]] * 1e-9
@@ -369,7 +379,8 @@ def breakdown(run, def_file):
         power = sum(power_of.get(name, (0, 0, 0, 0, 0.0))[4] for name in members)
         group_rows.append((power, group, "/".join(units), "/".join(ports),
                            "yes" if gated == len(members) else "some" if gated else "no",
-                           len(members), rates))
+                           len(members), rates,
+                           "yes" if enabled == len(members) else "some" if enabled else "no"))
     group_rows.sort(key=lambda row: (-row[0], row[1]))
 
     # write
@@ -439,25 +450,26 @@ def breakdown(run, def_file):
     all_rates = [rate for row in group_rows for rate in row[6]]
     out.append("Flops are grouped by register name without bit indices, so each lane keeps its own groups. "
                "The toggle rate is the activity of the flop's output net per cycle of its own clock (%s), "
-               "averaged over the group. Quiet flops toggle at most once per %d cycles. A group is gated "
+               "averaged over the group. Quiet flops toggle at most once per %d cycles. A group has an RTL enable "
+               "when synthesis typed its flops with an enable. A group is gated "
                "when the clock of its flops comes from a clock gate, directly or through buffers. %d of %d "
                "flops have an output activity.\n"
                % (", ".join("%g ns for %s" % (period, port) for port, period in clock_periods_ns.items()),
                   round(1 / quiet_toggles_per_cycle), len(all_rates),
                   len(toggles_of) + len(missing_activity)))
-    def summary(title, selected, unit="", port="", gated=""):
+    def summary(title, selected, unit="", port="", gated="", enable=""):
         rates = [rate for row in selected for rate in row[6]]
         mean = "%.3f" % (sum(rates) / len(rates)) if rates else "-"
         quiet = percent(sum(1 for rate in rates if rate <= quiet_toggles_per_cycle), len(rates))
-        return (title, unit, port, gated, sum(row[5] for row in selected),
+        return (title, unit, port, enable, gated, sum(row[5] for row in selected),
                 milliwatts(sum(row[0] for row in selected)), mean, quiet)
-    rows = [summary("``%s``" % row[1], [row], row[2], row[3], row[4]) for row in group_rows[:top_groups]]
+    rows = [summary("``%s``" % row[1], [row], row[2], row[3], row[4], row[7]) for row in group_rows[:top_groups]]
     if group_rows[top_groups:]:
         rows.append(summary("%d other groups" % len(group_rows[top_groups:]), group_rows[top_groups:]))
     rows.append("-")
     rows.append(summary("all %d groups" % len(group_rows), group_rows))
-    headers = ["register", "unit", "clock", "gated", "flops", "mW", "toggles/cycle", "quiet %"]
-    out.append(table(headers, rows, [False] * 4 + [True] * 4))
+    headers = ["register", "unit", "clock", "RTL enable", "gated", "flops", "mW", "toggles/cycle", "quiet %"]
+    out.append(table(headers, rows, [False] * 5 + [True] * 4))
 
     out.append(heading("Name matching", "-"))
     out.append("DEF names lose their backslashes to match the instance table and the activity keys. "
