@@ -44,11 +44,12 @@ export SHIFT_SDC_FILE := $(SHIFT_SDC)
 export SDC_HELPER_DIR := /opt/signoff
 
 # CONTENT STAMPS
-# A stage reruns when the hash of its inputs changes; the stamp keeps its date otherwise.
+# A stage reruns when the hash of its inputs changes; the stamp keeps its date otherwise. The new hash goes to
+# a file of the shell's own, since CI runs several make calls that share the ECO's source stamp.
 define stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(1) | cut -c1-64; echo '$(2)'; } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.$$$$.new; { sha256sum $(1) | cut -c1-64; echo '$(2)'; } | sha256sum > $$new; \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 # One layout stage: its script, its log and its run time.

@@ -51,9 +51,9 @@ own() {
 }
 
 # GROUPS
-# Four groups share nothing but the checkout and run side by side: the sign-off of the function, the model and
-# unit benches, the flow with the checks on its placed netlist, and the ECO with release 1.2. Each group's
-# steps run in order.
+# Five groups share nothing but the checkout and run side by side: the sign-off of the function, the model and
+# unit benches, the flow with the checks on its placed netlist, the ECO, and release 1.2. Each group's steps
+# run in order.
 function_group() {
   step "function" signoff run signoff/pue.toml --only lock,design,bench,coverage,mutants --out build/signoff/function
 }
@@ -87,17 +87,18 @@ flow_group() {
 # constraints on the patched synthesis. The layout patch needs the routed release and runs in make signoff.
 eco_group() {
   step "eco sources" make eco-sources
+  release_1_2_group > $log/group_release_1_2.txt 2>&1 &
   step "eco function" signoff run signoff/pue_eco.toml --only lock,design,bench,coverage,mutants --out build/signoff/eco_function
   step "eco unit benches" build/pue_eco/src/tests/unit/run.sh build/eco_unit
   step "eco synthesis" make eco-synth
   step "eco early" signoff run signoff/pue_eco.toml --early build/pue_eco/synth.v --out build/signoff/eco_early
-  release_1_2_steps
+  wait
 }
 
 # Release 1.2 from the ECO's patched sources through placement: the pins against release 1.1's list, sign-off's
-# early run on the placed DEF and the equivalence of the placed netlist with release 1.1's RTL. It follows the
-# ECO's steps, which copy the sources that it reads.
-release_1_2_steps() {
+# early run on the placed DEF and the equivalence of the placed netlist with release 1.1's RTL. It starts once
+# the ECO's first step has copied the sources that it reads, and runs beside the ECO's other steps.
+release_1_2_group() {
   step "release 1.2 placement" make power-place
   step "release 1.2 pins" make power-pins
   step "release 1.2 pins self-test" make power-pins-test
@@ -111,7 +112,7 @@ for group in function unit flow eco; do
   ${group}_group > $log/group_$group.txt 2>&1 &
 done
 wait
-for group in function unit flow eco; do
+for group in function unit flow eco release_1_2; do
   cat $log/group_$group.txt
 done
 
