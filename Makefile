@@ -294,13 +294,6 @@ signoff: $(BUILD)/final.gds views
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: failed: $$(tr '\n' ' ' < $(SIGNOFF_FAILED))"; exit 1; fi
 	@echo "signoff: the sign-off command and every own check passed, on release 1.0, the ECO and release 1.2"
 
-# Releases 1.0 and 1.1 must come out as in run r17, whose final DEFs' hashes are committed.
-RELEASE_DEFS := runs/r17_final_defs.sha256
-
-.PHONY: release-defs
-release-defs: $(BUILD)/final.def $(ECO)/final.def
-	sha256sum --check $(RELEASE_DEFS)
-
 clean:
 	rm -rf $(BUILD)
 
@@ -742,3 +735,12 @@ power-checks: $(POWER)/final.def
 	$(MAKE) --no-print-directory power-equivalence POWER_EQ_DB=$(POWER)/final.odb || echo equivalence >> $(POWER_CHECKS_FAILED)
 	@if [ -s $(POWER_CHECKS_FAILED) ]; then echo "power-checks: failed: $$(tr '\n' ' ' < $(POWER_CHECKS_FAILED))"; exit 1; fi
 	@echo "power-checks: every own check passed on release 1.2's netlists"
+
+# RELEASES 1.0 AND 1.1 AGAINST RUN r17
+# Both must come out as in run r17, whose final DEFs' hashes are committed. The rule stands after the ECO's
+# variables, which its prerequisites name.
+RELEASE_DEFS := runs/r17_final_defs.sha256
+
+.PHONY: release-defs
+release-defs: $(BUILD)/final.def $(ECO)/final.def
+	sha256sum --check $(RELEASE_DEFS)
