@@ -375,3 +375,133 @@ ratios.
        cycles of the slower clock.
      - None.
      - Covered (text)
+
+
+Release 1.2
+-----------
+
+Release 1.2 builds release 1.1's RTL again for lower power, with no RTL change. Rows PR-1 to PR-5 came from
+the review of its plan, which recomputed the power budget and worked the interface, proof and build rules
+through by reading. Rows PR-6 to PR-11 came from a second review of the proposed change, given the
+specification, the plan's sections on clocking and on power, the change, and the trial runs r18 to r19 in
+progress; it worked reset, enable timing at SS, hold at FF, scan shift, activity, the existing gates, the pins
+and the power budget through, and found no functional or timing fault. A fault is serious here when it makes
+the release miss a target or fail its proof, medium when it costs much of the gain or leaves a target
+unjudged, and low otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 27 9 30 20 8
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+     - Status
+   * - PR-1
+     - 10% of the logic power is 3.6 mW by the first figure. The 1,316 lane flops are already gated and the
+       1,056 pass-through flops take new data every cycle; the pivot and column-scaler groups with an RTL
+       enable save about 1.2 mW if they stop in every cycle, so a 10% bound set before measuring can only be
+       missed.
+     - Serious
+     - The bound is set from the measured breakdown and the first rounds, as what the means reach together,
+       at least 5% below release 1.1. 10% stays the aim, and the record says with figures that it is out of
+       reach.
+     - ``runs/r17_power_breakdown.rst``; the logic power goal of ``signoff/pue_power.toml`` and its run.
+     - Covered
+   * - PR-2
+     - An RTL patch that gates a register which the RTL loads on every edge (the pivot's ``a_square``) holds
+       where the RTL loads. From a start state with the valid bit low and ``a_square`` unequal to ``a*a``
+       the next states differ, so no register-by-register proof can show 1.2 equal to 1.1's RTL.
+     - Serious
+     - No RTL patch: gates that synthesis infers from RTL enables, a tree built for power, hold repair with
+       the kit's delay cells. The registers that would need an RTL enable are listed with their saving for a
+       later RTL revision.
+     - Equivalence of 1.2's placed (CI) and final netlists with release 1.1's RTL; sign-off's equiv and rtl
+       checks on 1.2's synthesized netlist; the list in ``runs/r17_power_breakdown.rst``.
+     - Covered
+   * - PR-3
+     - The floorplan, global placement and scan stitching stages place the pins again from the cell
+       placement. 1.2's netlist differs, so the 792 west-edge pins come out in another order and the frozen
+       pin and pin order comparison fails in the full run.
+     - Serious
+     - 1.2 takes every signal pin from release 1.1's final layout through a committed list
+       (``flow/power/pins.tsv``, written by ``scripts/pin_list.py``) and sets it FIRM after the floorplan;
+       the later stages' pin placement leaves FIRM pins alone.
+     - ``make power-pins`` in CI on the placed DEF and on the final DEF in ``make signoff``, with its
+       self-test (a pin moved, two swapped, one dropped); sign-off's ``[frozen]`` ports, pins, pin order and
+       outline against 1.1's final DEF.
+     - Covered
+   * - PR-4
+     - The 1.1 build applies ``eco/*.patch`` by wildcard, so a 1.2 patch added there would change release
+       1.1's sources, and one that sorts first would apply to the unpatched RTL.
+     - Medium
+     - Nothing is added under ``eco/``.
+     - ``make release-defs`` in ``make signoff``: 1.0's and 1.1's final DEFs against run r17's hashes.
+     - Covered
+   * - PR-5
+     - "Byte for byte r17" and "90% of 1.1's in the same run" cannot be checked: no hash of r17's DEFs is
+       committed, and a goal bounds only its own configuration's figures.
+     - Low
+     - Run r17 is a ``make signoff`` on a clean clone of 9ae67b3; its DEF hashes are committed in
+       ``runs/r17_final_defs.sha256`` and its power figures in ``runs/r17_power_breakdown.rst``. The power
+       bound is a number with its run.
+     - ``make release-defs``; the goal's comment.
+     - Covered
+   * - PR-6
+     - Hold repair grows and takes back part of the gain. In run r18, 7,745 hold cells against 5,762 in 1.1,
+       809 more on the pass-through input, whose data changes in half the cycles. At global route the 528
+       stage-1 flops are clocked later against the mean arrival than at placement, because the branches
+       behind the new gates grow less on routed wires than the ungated trunks, and the routing stage adds
+       about 2,100 hold buffers at about 1,000 ends (run r21: 3,388 against release 1.0's 1,215).
+     - Medium
+     - Hold repair in the routing stage may use the kit's delay cells (HB1 to HB4), which give a buffer
+       chain's delay in one cell for less input capacitance and switching energy. In the clock tree stage
+       they were tried too (run r20) and the router did not converge, so that stage keeps release 1.0's
+       cells.
+     - Hold cell counts and power of runs r18, r21 and r22 in ``runs/r18_release_1_2.rst``.
+     - Covered
+   * - PR-7
+     - Nothing can fail 1.2 on power: the power check only reports, and neither configuration held a power
+       goal, so a build drawing more than 1.1 would pass.
+     - Medium
+     - A goal on ``power_mw - macro_power_mw`` in ``signoff/pue_power.toml``, at most 95% of release 1.1's.
+     - Sign-off's goals check on ``pue_power``.
+     - Covered
+   * - PR-8
+     - The power recovery step recovers nothing: the layout tool's ``repair_timing -recover_power`` took its
+       change back in run r18 ("it saved no area, or it cost slack"), and later repair resized 6,813 cells
+       up, raising the SLVT share from 6.5% to 13.2%.
+     - Low
+     - The recovery call is left out of the flow and the record says so. The gain comes from the gates, the
+       tree and the delay cells; the SLVT share stays under the specification's 25%.
+     - ``runs/r18_release_1_2.rst``; the SLVT check on 1.2's final DEF.
+     - Covered
+   * - PR-9
+     - Pins are 1.1's but the port registers are placed anew, farther from them: the mean ``s_axis_tdata``
+       pin to register distance went from 25.7 to 61.8 um and the farthest ``pt_in`` register from 14 to
+       77 um, which lengthens the port nets.
+     - Low
+     - None. A global placement without the first, pin-blind pass was tried and moved the registers little
+       (55.8 um mean, worse setup), and timing is met. The cost is about 0.05 mW.
+     - Port budgets in sign-off's timing check on 1.2.
+     - Accepted
+   * - PR-10
+     - The change's gate list did not match the trial synthesis (``column_k`` and ``column_set`` keep
+       their multiplexers; ``set_value`` takes 18 gates, not 16), and the plan's clocking section still
+       described only the lanes' and SRAMs' gates.
+     - Low
+     - The plan's clocking section lists release 1.2's gates from the synthesis register record
+       (``build/pue_power/synth_registers.tsv``).
+     - ``doc/plan.rst``, Clocking and resets.
+     - Covered
+   * - PR-11
+     - The review estimated that gating ``pack`` and ``u_bank_xbar.upd_word`` (256 flops that load on about
+       60 of 68 cycles) gains nothing, since their gated subtrees cost about what their idle cycles save.
+     - Low
+     - None: the measurement disagrees. In run r19, with those two groups left out of gating, sequential and
+       clock power at the clock tree stage rose by 0.31 mW (placement estimate, workload activity), so they
+       stay gated.
+     - Run r19 in ``runs/r18_release_1_2.rst``.
+     - Covered

@@ -402,9 +402,39 @@ and hold at SS and FF. The two clocks are asynchronous and cross only in the reg
 
 The ``clk`` tree has a gated branch for each lane, enabled while the lane has an operand load or a
 valid stage, and one for each SRAM, enabled by the bank's ``ce``. Every gate is an
-``ICGx1_ASAP7_75t_R`` behind ``pue_clock_gate``, with ``scan_en`` on its test enable. Gating the SRAM
-clock with ``ce`` also keeps the macro from clocking a cycle without an access, after which its
-model's read data would be unknown.
+``ICGx1_ASAP7_75t_R`` behind ``pue_clock_gate``, with ``scan_en`` on its test enable; the clock tree
+stage then sizes each SRAM's gate to ``ICGx4_ASAP7_75t_R`` for the macro's clock pin and places it beside
+that pin. Gating the SRAM clock with ``ce`` also keeps the macro from clocking a cycle without an access,
+after which its model's read data would be unknown.
+
+Release 1.2 keeps those ten gates and adds the ones that synthesis infers from the RTL's load conditions.
+Every set of 16 or more registers that shares a load condition gets an ``ICGx2_ASAP7_75t_R`` on that
+condition in place of its hold multiplexers, at most 64 registers a gate, and no register behind a
+wrapper's gate gets a second one. None of the gated registers has a reset, so no reset term enters a gate's
+enable, and each enable comes from core-clock flops that the reset clears. The gate's test enable is
+``scan_en``, joined in layout, so every gated register shifts. From the synthesis register record
+(``build/pue_power/synth_registers.tsv``), where ``set_k`` and ``set_small`` share their two gates with
+the last ``set_value`` words:
+
+======================================  =====  =====
+registers                               flops  gates
+======================================  =====  =====
+``u_colscale.set_value``                 1024     18
+``u_colscale.raw``                        512      8
+``u_stream_out.slot_data``                128      2
+``pack``                                  128      2
+``u_bank_xbar.upd_word``                  128      2
+``u_colscale.pivot_row``                   32      1
+``u_colscale.pivot.a`` and ``.b``          32      1
+``u_seq.pending_*``                        19      1
+``u_colscale.set_k`` and ``set_small``     10      2
+======================================  =====  =====
+
+That is 2,013 flops behind 35 gates (build ``build/pue_power``). ``u_colscale.column_k`` and
+``column_set`` (5 bits) are too few, and 37 bits keep their multiplexers because their enables pass
+through the register port's timing exceptions or are judged late; ``u_seq.lines``, ``u_regs.req_lines``
+and ``u_seq.tag`` are among them. The tree builder balances the gated branches against the rest, with leaf
+clusters of 30 um against 1.0's 20 um.
 
 Both resets are synchronous, active low at the pins, and registered once before fan-out, ``rst_n``
 in ``pue`` and ``cfg_rst_n`` in ``pue_regs``. Valid and control flops are reset and datapath flops are
@@ -747,6 +777,15 @@ pairs' pitch, not to where cells land. In r09 the drop is 13.8 mV (1.97%) on VDD
 VSS, with the worst point east of the SRAM row among lanes 2 and 3, on 65.8 mW (estimate) on the
 sustained workload.
 
+Release 1.1's sign-off (run r17) puts 27.2 mW into logic and clock tree, above the 15 to 25 mW estimated
+here, and the SRAM Liberty's own power (8.6 mW) comes on top of the specification's 30 mW. The estimate had
+left out three things: every flop draws about 1.1 uW on its clock alone, the pass-through's data changes in
+half the cycles across the whole die (7.0 mW), and hold repair puts 20,220 buffers and inverters on paths
+whose data moves (7.8 mW). ``runs/r17_power_breakdown.rst`` gives the breakdown by unit, cell class and
+register group. Release 1.2 lowers the logic power with clock gates inferred from the RTL's load conditions,
+wider leaf clusters in the clock tree and the kit's delay cells in hold repair on global routes, to
+24.8 mW in run r24 (8.7% under release 1.1), with a static IR drop of 2.03% on VDD.
+
 Timing through the SRAMs is an estimate too. The constraints derate the macro's cell delays by 10% (0.90
 early, 1.10 late), twice the 5% of every other cell. In r09 the worst setup slack from an SRAM output is
 +224 ps at SS and the worst hold slack into an SRAM input +26 ps at FF (estimates).
@@ -827,8 +866,8 @@ two and one more survivor, also equivalent at the ports:
   and waits for the flush acknowledge to fall before it captures again, a full crossing each way, by
   which time the acknowledge has fallen too. The capture also waits for the synchronized acknowledge to
   be low. The register port's unit bench passes with this mutation, at every ratio and phase, and so do
-its families for both resets, power-up from random flop values and a port reset just after a core reset
-(applied by hand to release 1.1's patched RTL: 49,974,837 checks, 0 failed).
+  its families for both resets, power-up from random flop values and a port reset just after a core reset
+  (applied by hand to release 1.1's patched RTL: 49,974,837 checks, 0 failed).
 
 The bench run of the same date passes all nine runs with the new cases (13 of 13 items, tone slot 68
 cycles).

@@ -263,3 +263,79 @@ area is the standard-cell area without the SRAMs. Each run has a record of its o
      - 52,035
      - 7,371
      - 0.588
+   * - :doc:`r18_release_1_2` (r18)
+     - 41ce1fd's gating, release 1.0's tree and hold repair
+     - 4
+     - release 1.2 round 1, routed: 35 gates on 2,013 flops; flow estimate of logic power 26.27 mW on the
+       flow's extraction (release 1.1: 27.64)
+     - +30.2
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - not counted
+     - not counted
+     - not counted
+   * - :doc:`r18_release_1_2` (r20)
+     - gates, 30 um leaf clusters, delay cells at the clock tree stage
+     - 4
+     - detailed routing stopped after 15 minutes, swinging between 78 and 473 violations
+     - not timed
+     - not timed
+     - not timed
+     - 6,280
+     - 78 to 473
+     - not counted
+     - not counted
+     - not counted
+   * - :doc:`r18_release_1_2` (r21)
+     - gates and 30 um leaf clusters
+     - 4
+     - sign-off of release 1.2: electrical (one scan_en net at 0.3231 ns against 0.32) and record failed;
+       logic power 25.963 mW
+     - +24.6
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 50,755
+     - 7,292
+     - 0.585
+   * - :doc:`r18_release_1_2` (r22)
+     - r21 with stronger scan_en drivers and delay cells in every hold repair of the routing stage
+     - 4
+     - routed, one slew miss (408 ps at a buffer's input) left after three and after five rounds; the ECO
+       stage refused it
+     - +22.4
+     - 0
+     - +2.6
+     - 0
+     - 0
+     - not counted
+     - not counted
+     - not counted
+   * - :doc:`r18_release_1_2` (r23)
+     - 41ce1fd (with stronger scan_en drivers and delay cells in hold repair on global routes)
+     - 4
+     - release 1.2 through finish, sign-off's slack and electrical checks and every own check passed
+     - +27.6
+     - 0
+     - +5.6
+     - 0
+     - 0
+     - 49,437
+     - 7,108
+     - 0.578
+   * - :doc:`r18_release_1_2` (r24)
+     - 41ce1fd
+     - 4
+     - ``make signoff`` from a clean clone: SIGNOFF PASS for release 1.0, the ECO and release 1.2, every own
+       check passed; its last step stopped on a make rule, and its command run by hand passed
+     - +27.6
+     - 0
+     - +5.6
+     - 0
+     - 0
+     - 49,437
+     - 7,108
+     - 0.578

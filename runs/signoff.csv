@@ -41,3 +41,25 @@ pue_eco,synth_cells,40848
 pue_eco,timed_endpoints,32348
 pue_eco,tone_slot_lane_cycles,272
 pue_eco,wire_length_um,551536
+pue_power,bench_cycles,11937
+pue_power,bench_lanes,4
+pue_power,bench_passthrough_cycles,2
+pue_power,bench_tone_cycles,68
+pue_power,bench_tone_cycles_1_line,68
+pue_power,bench_workload_end_ns,7647.5
+pue_power,bench_workload_start_ns,2751.5
+pue_power,cell_area_um2,7108.45
+pue_power,core_area_um2,27098.3
+pue_power,die_area_um2,27833.8
+pue_power,excepted_endpoints,632
+pue_power,exceptions,34
+pue_power,hold_slack_ns,0.005566
+pue_power,logic_power_mw,24.8143
+pue_power,max_delays_ns,16
+pue_power,period_ns,1
+pue_power,power_mw,63.3894
+pue_power,setup_slack_ns,0.027628
+pue_power,synth_cells,37338
+pue_power,timed_endpoints,32418
+pue_power,tone_slot_lane_cycles,272
+pue_power,wire_length_um,562636
