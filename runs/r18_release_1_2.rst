@@ -62,7 +62,9 @@ Rounds
   byte r23's. The run's last step, ``make release-defs``, stopped with "No rule to make target
   '/final.def'": its rule stood before the ECO's variables, which its prerequisites name. Its command,
   ``sha256sum --check runs/r17_final_defs.sha256``, run by hand on r24's build, found both of release 1.0's
-  and release 1.1's final DEFs equal to run r17's. The rule was moved in commit f7d7aaa.
+  and release 1.1's final DEFs equal to run r17's. The rule was moved in commit f7d7aaa, and ``make
+  release-defs`` with it on r24's build rebuilt nothing and passed. A second ``make signoff`` from a clean
+  clone of f7d7aaa was stopped after release 1.0's sign-off (SIGNOFF PASS), for lack of time.
 
 Release 1.1 against release 1.2
 -------------------------------
