@@ -270,8 +270,8 @@ picture-routed: $(BUILD)/final.def
 
 # SIGN-OFF
 # Brings every stage up to date through the GDS and the views, then runs the sign-off command and the
-# project's own checks, on the routed design where they take one, for release 1.0, then for its ECO and then
-# for release 1.2.
+# project's own checks, on the routed design where they take one, for release 1.0, then for its ECO, release
+# 1.2 and release 1.3.
 # Every check runs; the target fails at the end if any of them failed.
 # SIGNOFF_OPTIONS=--release applies sign-off's release bars. The figures in runs/signoff.csv are written by a
 # sign-off run of their own (--record) on the same build, because a release compares its figures with them.
@@ -290,9 +290,10 @@ signoff: $(BUILD)/final.gds views
 	tests/latency/run.sh $(BUILD)/latency || echo latency >> $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory eco-signoff || echo eco >> $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory power-signoff || echo release-1.2 >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory grade-signoff || echo release-1.3 >> $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory release-defs || echo release-defs >> $(SIGNOFF_FAILED)
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: failed: $$(tr '\n' ' ' < $(SIGNOFF_FAILED))"; exit 1; fi
-	@echo "signoff: the sign-off command and every own check passed, on release 1.0, the ECO and release 1.2"
+	@echo "signoff: the sign-off command and every own check passed, on release 1.0, the ECO, release 1.2 and release 1.3"
 
 clean:
 	rm -rf $(BUILD)
@@ -744,3 +745,237 @@ RELEASE_DEFS := runs/r17_final_defs.sha256
 .PHONY: release-defs
 release-defs: $(BUILD)/final.def $(ECO)/final.def
 	sha256sum --check $(RELEASE_DEFS)
+
+# RELEASE 1.3
+# The 1.2 GHz grade: release 1.1's patched sources with the grade's own patches from grade/, built as release
+# 1.2 is built but against the 833 ps constraints. Scan shift keeps release 1.1's constraints at 100 MHz. A
+# stage that differs from release 1.2's adds a script of its own from flow/grade.
+include tools/grade.mk
+
+GRADE ?= build/pue_1200mhz
+GRADE_SRC := $(GRADE)/src
+GRADE_PATCHES := $(sort $(wildcard grade/*.patch))
+GRADE_RTL := $(patsubst rtl/%,$(GRADE_SRC)/rtl/%,$(RTL_FILES))
+GRADE_SDC := constraints/pue_1200mhz.sdc
+GRADE_ENV = BUILD_DIR=$(GRADE) SDC_FILE=$(GRADE_SDC) SHIFT_SDC_FILE=$(ECO_SHIFT_SDC)
+GRADE_INPUTS := $(GRADE_SDC) $(ECO_SHIFT_SDC) flow/settings.tcl tools/tools.mk tools/power.mk tools/grade.mk
+
+# One or more layout scripts in one stage, run in order on the grade's build folder, with further environment
+# settings in the third argument; the log takes the stage's name.
+define grade_stage
+	rm -f $(GRADE)/$(1).log
+	for script in $(2); do \
+	  $(3) $(GRADE_ENV) /usr/bin/time -f "$(1) $$script %e s" -a -o $(GRADE)/times.txt $(PNR) $$script >> $(GRADE)/$(1).log 2>&1 \
+	    || { tail -20 $(GRADE)/$(1).log; exit 1; }; \
+	done
+endef
+
+.PHONY: grade grade-sources grade-synth grade-floorplan grade-scan grade-pdn grade-global_place grade-stitch \
+        grade-place grade-cts grade-route grade-global-route grade-eco grade-final grade-gds grade-views \
+        grade-early grade-pins grade-equivalence grade-checks grade-signoff grade-picture
+
+grade: grade-place
+
+# SOURCES
+# A copy of release 1.1's patched sources, with the grade's patches applied in name order.
+grade-sources: $(GRADE_SRC)/patched
+
+$(GRADE)/sources.key: $(ECO_SRC)/patched FORCE
+	$(call stamp,$(ECO)/sources.key $(GRADE_PATCHES),$(GRADE_PATCHES))
+
+$(GRADE_SRC)/patched: $(GRADE)/sources.key
+	rm -rf $(GRADE_SRC)
+	mkdir -p $(GRADE_SRC)
+	cp -r $(addprefix $(ECO_SRC)/,$(ECO_COPIED)) $(GRADE_SRC)/
+	for patch in $(GRADE_PATCHES); do patch -d $(GRADE_SRC) -p1 --no-backup-if-mismatch < $$patch; done
+	touch $@
+
+# SYNTHESIS: release 1.2's script on the grade's RTL and constraints
+grade-synth: $(GRADE)/synth.v
+
+$(GRADE)/synth.key: $(GRADE_SRC)/patched FORCE
+	$(call stamp,$(GRADE)/sources.key $(GRADE_SDC) $(SYNTH_GRADE_SCRIPT) tools/tools.mk tools/power.mk tools/grade.mk,$(LANES) $(LIB_FILES))
+
+$(GRADE)/synth.v: $(GRADE)/synth.key
+	rm -rf $(GRADE)/synth_stages $(GRADE)/synth_hints
+	NETLIST=$@ STAGES_DIR=$(GRADE)/synth_stages HINTS_DIR=$(GRADE)/synth_hints REPORT_DIR=$(GRADE) RTL_FILES="$(GRADE_RTL)" \
+	  SDC_FILE=$(GRADE_SDC) /usr/bin/time -f 'synth %e s' -a -o $(GRADE)/times.txt $(SYNTH_GRADE) > $(GRADE)/synth.log 2>&1 \
+	  || { tail -20 $(GRADE)/synth.log; exit 1; }
+	cat $(GRADE)/synth_cells.rpt
+
+# FLOORPLAN: release 1.0's outline, SRAMs and columns, then every pin from release 1.1's list
+grade-floorplan: $(GRADE)/floorplan.odb
+
+$(GRADE)/floorplan.key: $(GRADE)/synth.v FORCE
+	$(call stamp,$< flow/floorplan.tcl flow/power/pins.tcl $(POWER_PINS) $(GRADE_INPUTS),$(LIB_FILES) $(LEF_FILES))
+
+$(GRADE)/floorplan.odb: $(GRADE)/floorplan.key
+	$(call grade_stage,floorplan,flow/floorplan.tcl flow/power/pins.tcl,PIN_LIST=$(POWER_PINS))
+	cat $(GRADE)/floorplan.rpt $(GRADE)/pins.rpt
+
+# SCAN FLOPS, then the inferred gates' test enables on scan_en
+grade-scan: $(GRADE)/scan.odb
+
+$(GRADE)/scan.key: $(GRADE)/floorplan.odb FORCE
+	$(call stamp,$< flow/scan_insert.tcl flow/power/scan_gates.tcl $(GRADE_INPUTS),)
+
+$(GRADE)/scan.odb: $(GRADE)/scan.key
+	$(call grade_stage,scan,flow/scan_insert.tcl flow/power/scan_gates.tcl)
+
+# POWER GRID AND GLOBAL PLACEMENT: release 1.0's scripts
+grade-pdn: $(GRADE)/pdn.odb
+
+$(GRADE)/pdn.key: $(GRADE)/scan.odb FORCE
+	$(call stamp,$< flow/pdn.tcl $(GRADE_INPUTS),)
+
+$(GRADE)/pdn.odb: $(GRADE)/pdn.key
+	$(call grade_stage,pdn,flow/pdn.tcl)
+
+grade-global_place: $(GRADE)/global_place.odb
+
+$(GRADE)/global_place.key: $(GRADE)/pdn.odb FORCE
+	$(call stamp,$< flow/global_place.tcl $(GRADE_INPUTS),)
+
+$(GRADE)/global_place.odb: $(GRADE)/global_place.key
+	$(call grade_stage,global_place,flow/global_place.tcl)
+	cat $(GRADE)/global_place.rpt
+
+# SCAN STITCHING, then stronger drivers inside the scan_en tree
+grade-stitch: $(GRADE)/stitch.odb
+
+$(GRADE)/stitch.key: $(GRADE)/global_place.odb FORCE
+	$(call stamp,$< flow/scan_stitch.tcl flow/power/scan_enable_drive.tcl $(GRADE_INPUTS),)
+
+$(GRADE)/stitch.odb: $(GRADE)/stitch.key
+	$(call grade_stage,stitch,flow/scan_stitch.tcl flow/power/scan_enable_drive.tcl)
+	cat $(GRADE)/scan_chains.rpt
+
+# PLACEMENT: release 1.0's script
+grade-place: $(GRADE)/place.def
+
+$(GRADE)/place.key: $(GRADE)/stitch.odb FORCE
+	$(call stamp,$< flow/place.tcl $(GRADE_INPUTS),)
+
+$(GRADE)/place.def: $(GRADE)/place.key
+	$(call grade_stage,place,flow/place.tcl)
+	head -2 $(GRADE)/place.rpt
+	cat $(GRADE)/place_cells.rpt
+
+# CLOCK TREE: release 1.0's script, with the tree builder's options of the grade
+grade-cts: $(GRADE)/cts.odb
+
+$(GRADE)/cts.key: $(GRADE)/place.def FORCE
+	$(call stamp,$(GRADE)/place.odb flow/cts.tcl $(GRADE_INPUTS),$(LIB_FILES_FAST) $(GRADE_CTS_ARGS))
+
+$(GRADE)/cts.odb: $(GRADE)/cts.key
+	$(call grade_stage,cts,flow/cts.tcl,CTS_ARGS="$(GRADE_CTS_ARGS)")
+	cat $(GRADE)/cts.rpt
+
+# ROUTING: release 1.2's script, with the kit's delay cells in hold repair
+grade-route: $(GRADE)/route.odb
+
+$(GRADE)/route.key: $(GRADE)/cts.odb FORCE
+	$(call stamp,$< flow/power/route.tcl $(GRADE_INPUTS),$(LIB_FILES_FAST))
+
+$(GRADE)/route.odb: $(GRADE)/route.key
+	$(call grade_stage,route,flow/power/route.tcl)
+	cat $(GRADE)/route.rpt
+
+grade-global-route: $(GRADE)/cts.odb
+	$(call grade_stage,global_route,flow/power/route.tcl,GLOBAL_ROUTE_ONLY=1)
+	cat $(GRADE)/global_route.rpt
+
+# ECO ON THE ROUTED DESIGN: release 1.0's script
+grade-eco: $(GRADE)/eco.odb
+
+$(GRADE)/eco.key: $(GRADE)/route.odb FORCE
+	$(call stamp,$< flow/eco.tcl $(GRADE_INPUTS),$(LIB_FILES_FAST))
+
+$(GRADE)/eco.odb: $(GRADE)/eco.key
+	$(call grade_stage,eco,flow/eco.tcl)
+	cat $(GRADE)/eco.rpt $(GRADE)/eco_changes.rpt
+
+# FILL, OUTPUTS, GDS AND VIEWS
+grade-final: $(GRADE)/final.def
+
+$(GRADE)/finish.key: $(GRADE)/eco.odb FORCE
+	$(call stamp,$< flow/finish.tcl $(GRADE_INPUTS),$(LIB_FILES_FAST))
+
+$(GRADE)/final.def: $(GRADE)/finish.key
+	$(call grade_stage,finish,flow/finish.tcl)
+	cat $(GRADE)/final.rpt $(GRADE)/final_cells.rpt
+
+$(GRADE)/final.odb $(GRADE)/final.v $(GRADE)/final.sdc: $(GRADE)/final.def ;
+
+grade-gds: $(GRADE)/final.gds
+
+$(GRADE)/gds.key: $(GRADE)/final.def FORCE
+	$(call stamp,$< flow/gds.py,)
+
+$(GRADE)/final.gds: $(GRADE)/gds.key
+	$(PYTHON_EXE) flow/gds.py $(GRADE)/final.def $@ $(TOP) > $(GRADE)/gds.log 2>&1 || { tail -20 $(GRADE)/gds.log; exit 1; }
+	tail -1 $(GRADE)/gds.log
+
+GRADE_VIEW_FILES := $(foreach corner,$(VIEW_CORNERS),$(GRADE)/views/$(TOP)_$(corner).lib)
+
+grade-views: $(GRADE_VIEW_FILES) $(GRADE)/final.gds
+
+$(GRADE)/views.key: $(GRADE)/final.def FORCE
+	$(call stamp,$(GRADE)/final.odb flow/views.tcl $(GRADE_INPUTS),$(LIB_FILES_TYPICAL) $(LIB_FILES_FAST))
+
+$(GRADE)/views/$(TOP)_%.lib: $(GRADE)/views.key
+	$(GRADE_ENV) VIEW_CORNER=$* $(PNR) flow/views.tcl > $(GRADE)/views_$*.log 2>&1 || { tail -20 $(GRADE)/views_$*.log; exit 1; }
+
+# CHECKS BEFORE ROUTING
+grade-early: $(GRADE)/place.def
+	signoff run signoff/$(TOP)_1200mhz.toml --early $< --out $(GRADE)/early
+
+# The pins must be release 1.1's, as release 1.2's are.
+GRADE_PIN_DEF ?= $(GRADE)/place.def
+
+grade-pins: $(GRADE_PIN_DEF)
+	python3 scripts/pin_list.py check $< $(POWER_PINS)
+
+# The grade's netlist against the grade's own RTL, with its synthesis hints, which take the inferred gates as
+# enables. The checker refuses paths through links, so it gets the build folder's real path.
+GRADE_EQ_DB ?= $(GRADE)/place.odb
+
+grade-equivalence: $(GRADE_EQ_DB)
+	$(GRADE_ENV) RTL_FILES="$(GRADE_RTL)" HINTS_DIR=$(GRADE)/synth_hints EQ_JOB=$(EQ_GRADE_JOB) \
+	  $(EQ_RUN) $< $$(realpath $(GRADE))/equivalence
+
+grade-picture: $(GRADE)/final.def
+	$(PYTHON_EXE) scripts/layout_picture.py $< $(GRADE)/final.png 800
+
+# SIGN-OFF OF RELEASE 1.3
+# Sign-off of the grade's configuration and the project's own checks on its netlists, run from the grade's
+# sources. The configuration compares pins and outline with release 1.2's final DEF. Every check runs; the
+# target fails at the end if any of them failed.
+GRADE_FAILED := $(GRADE)/signoff_failed.txt
+GRADE_CHECKS_FAILED := $(GRADE)/checks_failed.txt
+
+grade-signoff: $(GRADE)/final.gds grade-views $(POWER)/final.def
+	rm -f $(GRADE_FAILED)
+	signoff run signoff/$(TOP)_1200mhz.toml --out build/signoff/$(TOP)_1200mhz $(SIGNOFF_OPTIONS) || echo sign-off >> $(GRADE_FAILED)
+	$(MAKE) --no-print-directory grade-checks || echo own-checks >> $(GRADE_FAILED)
+	@if [ -s $(GRADE_FAILED) ]; then echo "grade-signoff: failed: $$(tr '\n' ' ' < $(GRADE_FAILED))"; exit 1; fi
+	@echo "grade-signoff: the sign-off command and every own check passed on release 1.3"
+
+grade-checks: $(GRADE)/final.def
+	rm -f $(GRADE_CHECKS_FAILED)
+	CHECK_DEF=$(GRADE)/final.def openroad -no_init -exit scripts/check_floorplan.tcl > $(GRADE)/check_floorplan.log 2>&1 \
+	  && tail -2 $(GRADE)/check_floorplan.log || { grep -E '^(FAIL|Error)' $(GRADE)/check_floorplan.log; echo floorplan >> $(GRADE_CHECKS_FAILED); }
+	python3 scripts/pin_list.py check $(GRADE)/final.def $(POWER_PINS) || echo pins >> $(GRADE_CHECKS_FAILED)
+	$(GRADE_ENV) CLOCK_DB=$(GRADE)/final.odb CLOCK_REPORT=$(GRADE)/clock.rpt $(PNR) scripts/clock_report.tcl \
+	  > $(GRADE)/clock_report.log 2>&1 && cat $(GRADE)/clock.rpt || { tail -5 $(GRADE)/clock_report.log; echo clock-report >> $(GRADE_CHECKS_FAILED); }
+	cd $(GRADE_SRC) && $(ECO_CHECK_ENV) python3 tests/scan/run.py $(abspath $(GRADE))/final.v --chains $(abspath $(GRADE))/scan_chains.rpt \
+	  --build $(abspath $(GRADE))/scan_shift || echo scan-shift >> $(abspath $(GRADE_CHECKS_FAILED))
+	cd $(GRADE_SRC) && $(ECO_CHECK_ENV) python3 tests/xprop/run.py --netlist $(abspath $(GRADE))/final.v --lanes $(LANES) \
+	  --build $(abspath $(GRADE))/xprop || echo xprop >> $(abspath $(GRADE_CHECKS_FAILED))
+	python3 scripts/check_slvt.py $(GRADE)/final.def || echo slvt >> $(GRADE_CHECKS_FAILED)
+	python3 scripts/check_fanout.py --before $(GRADE)/synth.v --after $(GRADE)/final.v \
+	  --list $(GRADE)/cloned_registers.rst || echo fanout >> $(GRADE_CHECKS_FAILED)
+	cd $(GRADE_SRC) && tests/latency/run.sh $(abspath $(GRADE))/latency || echo latency >> $(abspath $(GRADE_CHECKS_FAILED))
+	$(MAKE) --no-print-directory grade-equivalence GRADE_EQ_DB=$(GRADE)/final.odb || echo equivalence >> $(GRADE_CHECKS_FAILED)
+	@if [ -s $(GRADE_CHECKS_FAILED) ]; then echo "grade-checks: failed: $$(tr '\n' ' ' < $(GRADE_CHECKS_FAILED))"; exit 1; fi
+	@echo "grade-checks: every own check passed on release 1.3's netlists"
