@@ -51,9 +51,9 @@ own() {
 }
 
 # GROUPS
-# Five groups share nothing but the checkout and run side by side: the sign-off of the function, the model and
-# unit benches, the flow with the checks on its placed netlist, the ECO, and release 1.2. Each group's steps
-# run in order.
+# Six groups share nothing but the checkout and run side by side: the sign-off of the function, the model and
+# unit benches, the flow with the checks on its placed netlist, the ECO, release 1.2 and release 1.3. Each
+# group's steps run in order; release 1.3's group runs in three parts side by side.
 function_group() {
   step "function" signoff run signoff/pue.toml --only lock,design,bench,coverage,mutants --out build/signoff/function
 }
@@ -88,6 +88,7 @@ flow_group() {
 eco_group() {
   step "eco sources" make eco-sources
   release_1_2_group > $log/group_release_1_2.txt 2>&1 &
+  release_1_3_group > $log/group_release_1_3.txt 2>&1 &
   step "eco function" signoff run signoff/pue_eco.toml --only lock,design,bench,coverage,mutants --out build/signoff/eco_function
   step "eco unit benches" build/pue_eco/src/tests/unit/run.sh build/eco_unit
   step "eco synthesis" make eco-synth
@@ -107,12 +108,37 @@ release_1_2_group() {
   step "release 1.2 power estimate self-test" make power-estimate-test
 }
 
+# Release 1.3, the 1.2 GHz grade, from its own patched copy of the ECO's sources. Sign-off's function checks on
+# that copy run beside two more parts: its unit benches and latency check, and its layout through placement
+# with the pins, the early sign-off run and the equivalence of the placed netlist with the grade's RTL. It
+# starts once the ECO's first step has copied the sources that it reads.
+release_1_3_group() {
+  step "release 1.3 sources" make grade-sources
+  release_1_3_layout_group > $log/group_release_1_3_layout.txt 2>&1 &
+  release_1_3_bench_group > $log/group_release_1_3_benches.txt 2>&1 &
+  step "release 1.3 function" signoff run signoff/pue_1200mhz.toml --only lock,design,bench,coverage,mutants \
+    --out build/signoff/grade_function
+  wait
+}
+
+release_1_3_bench_group() {
+  step "release 1.3 unit benches" build/pue_1200mhz/src/tests/unit/run.sh "$root/build/grade_unit"
+  step "release 1.3 latency" build/pue_1200mhz/src/tests/latency/run.sh "$root/build/grade_latency"
+}
+
+release_1_3_layout_group() {
+  step "release 1.3 placement" make grade-place
+  step "release 1.3 pins" make grade-pins
+  step "release 1.3 early" make grade-early
+  step "release 1.3 equivalence" make grade-equivalence
+}
+
 start=$SECONDS
 for group in function unit flow eco; do
   ${group}_group > $log/group_$group.txt 2>&1 &
 done
 wait
-for group in function unit flow eco release_1_2; do
+for group in function unit flow eco release_1_2 release_1_3 release_1_3_benches release_1_3_layout; do
   cat $log/group_$group.txt
 done
 
