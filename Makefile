@@ -737,13 +737,13 @@ power-checks: $(POWER)/final.def
 	@if [ -s $(POWER_CHECKS_FAILED) ]; then echo "power-checks: failed: $$(tr '\n' ' ' < $(POWER_CHECKS_FAILED))"; exit 1; fi
 	@echo "power-checks: every own check passed on release 1.2's netlists"
 
-# RELEASES 1.0 AND 1.1 AGAINST RUN r17
-# Both must come out as in run r17, whose final DEFs' hashes are committed. The rule stands after the ECO's
-# variables, which its prerequisites name.
-RELEASE_DEFS := runs/r17_final_defs.sha256
+# RELEASES 1.0, 1.1 AND 1.2 AGAINST THEIR RECORDED RUNS
+# Releases 1.0 and 1.1 must come out as in run r17 and release 1.2 as in run r26, whose final DEFs' hashes
+# are committed. The rule stands after the ECO's and release 1.2's variables, which its prerequisites name.
+RELEASE_DEFS := runs/r17_final_defs.sha256 runs/r26_final_defs.sha256
 
 .PHONY: release-defs
-release-defs: $(BUILD)/final.def $(ECO)/final.def
+release-defs: $(BUILD)/final.def $(ECO)/final.def $(POWER)/final.def
 	sha256sum --check $(RELEASE_DEFS)
 
 # RELEASE 1.3
