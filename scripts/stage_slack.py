@@ -63,11 +63,59 @@ def parse(path):
     return paths
 
 
+def stages(path, period):
+    """Launch, clock to output, logic, capture, setup, slack, cells and overhead of each path in stages.rpt."""
+    blocks = open(path).read().split("STAGE ")[1:]
+    if not blocks:
+        raise SystemExit(f"no stages in {path}")
+    print(f"{'stage':70s} {'launch':>6s} {'clk-q':>5s} {'logic':>6s} {'capture':>7s} {'setup':>5s} "
+          f"{'slack':>6s} {'cells':>5s} {'overhead':>8s}")
+    for block in blocks:
+        lines = block.split("\n")
+        name = lines[0].replace("\\", "")
+        network = [line for line in lines if "clock network delay" in line]
+        if len(network) < 2:
+            raise SystemExit(f"no path for {name}")
+        launch = float(network[0].split()[0])
+        capture = float(network[1].split()[0])
+        pessimism = setup = slack = arrival = output_time = output_delay = None
+        cells = 0
+        inside = False
+        for line in lines:
+            fields = line.split()
+            if output_time is None and re.search(r"/QN? \(", line):
+                output_delay, output_time = float(fields[0]), float(fields[1])
+                inside = True
+                continue
+            if inside and ("/D (" in line or "/SE (" in line):
+                inside = False
+            if inside and re.search(r" [\^v] ", line):
+                cells += 1
+            if "data arrival time" in line and arrival is None:
+                arrival = float(fields[0])
+            if "clock reconvergence pessimism" in line:
+                pessimism = float(fields[0])
+            if "library setup time" in line:
+                setup = -float(fields[0])
+            if "slack (" in line:
+                slack = float(fields[0])
+        if None in (output_time, arrival, setup, slack):
+            raise SystemExit(f"unparsed path for {name}")
+        logic = arrival - output_time
+        print(f"{name:70s} {launch:6.1f} {output_delay:5.1f} {logic:6.1f} {capture + (pessimism or 0):7.1f} "
+              f"{setup:5.1f} {slack:6.1f} {cells:5d} {period - logic - slack:8.1f}")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("endpoints")
     parser.add_argument("--rows", type=int, default=40)
+    parser.add_argument("--stages", help="stages.rpt of stage_timing.tcl, split into its parts")
+    parser.add_argument("--period", type=float, default=833.0, help="clock period in ps, for the overhead")
     args = parser.parse_args()
+    if args.stages:
+        stages(args.stages, args.period)
+        return
     paths = parse(args.endpoints)
 
     by_unit = collections.defaultdict(lambda: [0, 0, 1e9])

@@ -28,8 +28,13 @@ foreach macro $macros {
   report_checks -path_delay max -through [get_pins $name/rd_out*] -group_path_count 1 -endpoint_path_count 1 \
     -digits 1 >> $out/sram_outputs.rpt
 }
-foreach consumer {u_bank_xbar.upd_word* u_colscale.raw* u_stream_out.slot_data*} {
-  report_checks -path_delay max -through [get_pins -hierarchical */rd_out*] -to [get_cells $consumer] \
+# Release 1.3's output stream holds its slots behind the output register in a ring.
+foreach consumer {u_bank_xbar.upd_word* u_colscale.raw* u_stream_out.slot_data* u_stream_out.ring_data*} {
+  set registers [get_cells -quiet $consumer]
+  if {$registers eq ""} {
+    continue
+  }
+  report_checks -path_delay max -through [get_pins -hierarchical */rd_out*] -to $registers \
     -group_path_count 1 -endpoint_path_count 1 -digits 1 >> $out/sram_consumers.rpt
 }
 # SRAM INPUTS
@@ -37,3 +42,28 @@ report_checks -path_delay max -to [get_pins -hierarchical */*_in*] -group_path_c
   -digits 1 > $out/sram_inputs.rpt
 report_tns > $out/tns.txt
 report_wns >> $out/tns.txt
+
+# STAGES
+# The worst path between two register groups, one pair a line of the file in TIMING_PAIRS (two regular
+# expressions on cell names), for the split into clock, logic and setup.
+if {[info exists ::env(TIMING_PAIRS)]} {
+  set cells [get_cells *]
+  set names [lmap cell $cells {get_full_name $cell}]
+  close [open $out/stages.rpt w]
+  foreach line [split [string trim [read [open $::env(TIMING_PAIRS)]]] \n] {
+    lassign $line from to
+    set starts {}
+    set ends {}
+    foreach cell $cells name $names {
+      if {[regexp "^$from" $name]} { lappend starts $cell }
+      if {[regexp "^$to" $name]} { lappend ends $cell }
+    }
+    if {$starts eq {} || $ends eq {}} {
+      error "no register matches $from or $to"
+    }
+    set report [open $out/stages.rpt a]
+    puts $report "STAGE $from -> $to"
+    close $report
+    report_checks -path_delay max -from $starts -to $ends -digits 1 -format full >> $out/stages.rpt
+  }
+}
