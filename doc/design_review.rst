@@ -505,3 +505,126 @@ unjudged, and low otherwise.
        stay gated.
      - Run r19 in ``runs/r18_release_1_2.rst``.
      - Covered
+
+Release 1.3, the 1.2 GHz grade
+------------------------------
+
+Release 1.3 runs release 1.1's function at 833 ps. Rows SG-1 to SG-6 came from the review of its plan, which
+recomputed the stage and port budgets and worked the element update, the slot programs, the mutant bars and
+the build rules through by reading. Rows SG-7 to SG-10 came from a second review of the proposed change, given
+the specification, the grade's targets, the plan's sections on the pipelines, the slot programs and clocking,
+the change and release 1.2 timed at 833 ps (run r26). It worked the tag and set selection, a small pivot, both
+resets, scan, hold, the port budgets, the arithmetic, the IR drop and the stage budget through, with small
+models of its own for the arithmetic, and ran no layout. Row SG-11 came from the equivalence proof of trial
+g03. Severity is as for release 1.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 27 9 30 20 8
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+     - Status
+   * - SG-1
+     - The stage limit of about 700 ps of logic at SS is the 1.0 GHz figure. Those stages close at +27.6 to
+       +40.7 ps in 1000 ps, so about 240 ps goes to clock to output, setup, skew and derate; the lane's
+       ``part_im_high_e3`` to ``m_im_e4`` lands at about -129 ps at 833 ps, release 1.2's worst path at
+       about -139 ps.
+     - Serious
+     - The budget is derived at 833 ps from the measured overhead: 146 to 219 ps on the failing stages, so a
+       stage holds at most about 600 ps of routed logic. Detailed routing starts at about +10 ps at global
+       route.
+     - Run r26 (stage table); the grade's trials g02 and g03 at placement and global route.
+     - Covered
+   * - SG-2
+     - E1 was taken for a light stage. The SRAM's clock to output is 240 ps with the 10% derate, and release
+       1.2 clocks the SRAMs 32 ps (mean) to 45 ps after the registers' mean, so logic moved into E1 fails,
+       and the raw column capture and ``u_stream_out.slot_data`` share that budget.
+     - Serious
+     - No logic moves into E1. Time is taken from the operand registers, the result stages and the pivot
+       chain's spare cycles. Measured at 833 ps, E1 leaves +258 ps into the update read-data register, +189
+       ps into the raw column and +11 ps into the output stream's slots.
+     - Run r26 (SRAM outputs); the grade's sign-off slack.
+     - Covered
+   * - SG-3
+     - At two lanes the second half goes from its result register straight to the bank input register.
+       Dropping the pack stage to lengthen the lane makes four lanes 8 cycles and two lanes 9.
+     - Serious
+     - The lane keeps its four register stages and its timing at the ports, so both lane counts keep 8.
+     - Latency check at two and four lanes on the grade's RTL.
+     - Covered
+   * - SG-4
+     - Once the lock holds the grade's limits, a clean checkout of the last release fails the lock check in
+       every configuration, so a ``make signoff`` of it cannot end with exit 0.
+     - Medium
+     - The measurement runs on the first commit of the grade, which adds the locked limits and nothing that
+       is built.
+     - Run r26 on commit 81a87fc.
+     - Covered
+   * - SG-5
+     - The slot programs need exactly 8 cycles of update: at four lanes a 7-cycle update writes the read of
+       cycle 24 at cycle 31 and a 9-cycle one the read of cycle 19 at cycle 28, each onto a column k write in
+       the single-port write bank. A check of at most 8 passes a 7-cycle version.
+     - Low
+     - The grade's latency check requires the shortest and the longest update to be 8 cycles.
+     - Latency check; seen failing on a copy whose writes come a cycle early (shortest 7, longest 7).
+     - Covered
+   * - SG-6
+     - The mutant bars count only the locked top-level bench at a release, so a better test in a unit bench
+       cannot answer a survivor there.
+     - Low
+     - The grade's mutants run from its first patches. A survivor is answered by the choice of the bench's
+       runs, a proof that it changes no output, or a listed miss with its reason, never by a design change.
+     - Sign-off's mutants on the grade's RTL.
+     - Covered
+   * - SG-7
+     - With the subtract moved behind the lane's last register, at two lanes the second half would go through
+       subtract, saturation and the crossbar's write-data select into the bank input register in one cycle.
+       At four lanes that stage (``pack`` to ``u_bank_xbar.bank_wdata``) has +61.6 ps at 833 ps with no logic
+       but the select, and the saturation tail alone costs about 140 ps.
+     - Medium
+     - The lane keeps ``res_y`` as its E5 register, as in release 1.2. E4 holds the quotient and the round-up
+       bit, and E5 forms the saturated difference in one add with the rounding as its carry, taking the
+       saturated product's cases from the quotient's upper bits.
+     - Lane unit bench with vectors that round onto full scale (seen failing without those cases); latency
+       check at both lane counts.
+     - Covered
+   * - SG-8
+     - Booth recoding ahead of the lane's E2 register lands in the operand select stage, whose select path has
+       no room: ``u_seq.tag_set`` to ``p_e2`` +6.5 ps and to ``c_e2`` -16.9 ps at 833 ps.
+     - Medium
+     - The column scaler picks each set's coefficient from the word before the set select, through a one-hot
+       copy of ``k``, recodes both candidates, holds the pivot row as digits, and then selects digits, so the
+       recoding is off the select path. The ``c`` path is left to the layout's repair.
+     - Column scaler unit bench (digits checked against ``p``); the grade's sign-off slack.
+     - Covered
+   * - SG-9
+     - A bank role decision made a cycle ahead goes stale: a drain that ends is started again, the loader and
+       the engine both take a bank that a drain has just freed, and a one-cycle core reset starts a drain of a
+       free bank.
+     - Serious, if built
+     - Not built. Synthesized at 560 ps the sequencer's searches close in about 500 ps of logic, so its RTL is
+       unchanged and no decision moves a cycle.
+     - The grade's sign-off slack on ``u_seq``.
+     - Covered
+   * - SG-10
+     - The plan counted the chain's spare cycles from the request cycle, two cycles before the SRAM read.
+     - Low
+     - The plan and the Interface document state the grade's chain from the read: 25 cycles, complete by slot
+       cycle 51, 47 or 55 at four lanes, 20 cycles before the next tone needs it.
+     - Latency check (pivot chain 25 at both lane counts).
+     - Covered
+   * - SG-11
+     - The output stream's ring has three entries behind a two-bit head pointer. Its head read indexed the
+       ring with the pointer, so the fourth code, which the pointers never reach, read past the ring's end:
+       unknown in simulation and any value in a netlist, another in each synthesis. The equivalence checker
+       had not settled the grade's final netlist against its RTL after 14 minutes (trial g03, stopped), while
+       it proved a placed netlist of the other patches alone in 33 s.
+     - Medium
+     - The head read selects the last entry for the unused code, so the read has one value everywhere.
+     - Equivalence of the grade's placed netlist with its RTL (EQUIVALENT in 22 s in trial g04); output
+       stream unit bench; sign-off's bench, coverage and mutants on the grade's RTL.
+     - Covered

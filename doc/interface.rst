@@ -36,7 +36,7 @@ chains after stitching.
      - in
      - 1
      -
-     - Core clock, 1.0 GHz.
+     - Core clock, 1.0 GHz, or 1.2 GHz in release 1.3.
    * - ``rst_n``
      - in
      - 1
@@ -497,7 +497,7 @@ Throughput and latency
    * - Element update, SRAM read to SRAM write
      - 8 cycles
    * - Pivot chain, SRAM read of the diagonal to the scaled column in registers
-     - 20 cycles (the specification's limit is 34)
+     - 20 cycles in releases 1.0 to 1.2, 25 cycles in release 1.3 (the specification's limit is 34)
    * - Pass-through, ``pt_in`` to ``pt_out``
      - Exactly 2 cycles, in every state of both resets
 
@@ -506,6 +506,12 @@ batch or a free bank, for instance when the output stream is held off. With one 
 batch takes 272 cycles, longer than the 256 beats of its load and write-back, so streams that move
 one beat a cycle keep the engine busy. At two lanes, two idle lines across the 2,048 tones take
 ``2,048 * 2 * 136`` cycles, 0.56 ms.
+
+Release 1.3 runs at 1.2 GHz with the same figures in cycles. Only its pivot chain is longer, and the chain is
+not seen at the ports: the set of a tone is complete before that tone's first update word uses it, at both
+lane counts, so the results and the beats of both streams, with their cycles, are those of release 1.2. A
+tone's small pivot is counted 5 cycles later than in release 1.2, which the register port, crossing between
+the clocks at no fixed time, does not fix.
 
 The sustained workload measures the tone slot as the cycles per tone and downdate over a long
 request. That figure times ``LANES`` must not exceed 272.

@@ -339,3 +339,53 @@ area is the standard-cell area without the SRAMs. Each run has a record of its o
      - 49,437
      - 7,108
      - 0.578
+   * - :doc:`r26_grade_measurement`
+     - 81a87fc
+     - 4
+     - ``make signoff`` from a clean clone: SIGNOFF PASS for releases 1.0, 1.1 and 1.2, every own check, exit
+       0; release 1.2's final layout then timed at 833 ps
+     - -139.4 at 833 ps (+27.6 at 1 ns)
+     - -115,899 at 833 ps
+     - +5.6
+     - 0
+     - 0
+     - 49,437
+     - 7,108
+     - 0.578
+   * - :doc:`g01_grade_trials` (g01)
+     - a08cd85
+     - 4
+     - release 1.1's RTL at 833 ps through views; sign-off's slack, electrical and clocks checks passed
+     - +24.9
+     - 0
+     - +2.3
+     - 0
+     - 0
+     - 48,774
+     - 7,127
+     - 0.579
+   * - :doc:`g01_grade_trials` (g02)
+     - a8d8568
+     - 4
+     - the grade's first patches, routed
+     - +18.1 (flow)
+     - 0
+     - +10.3 (flow)
+     - 0
+     - 0
+     - 55,878
+     - 8,194
+     - 0.618
+   * - :doc:`g01_grade_trials` (g03)
+     - eab288c
+     - 4
+     - the grade's patches with the lanes' second version, whole sign-off passed but for the record; the
+       equivalence proof did not settle
+     - +34.6
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 55,845
+     - 8,195
+     - 0.618
