@@ -32,8 +32,10 @@ thread count of 8. They decided whether the grade needs its RTL patches and whic
   ring's end for the pointer code that three entries leave unused (review row SG-11).
 - g04, g03's patches with the output stream's head read defined for that code (commit 99c0bf0). The
   equivalence checker proved its placed netlist equal to its RTL in 22 s, and sign-off's bench, coverage and
-  mutants passed on its RTL (29 of 30 and 17 of 20 mutants caught; survivors 30, 93, 99 and 100). The layout differs from g03's from
-  synthesis on, and the final sign-off run r28 builds it again from a clean checkout.
+  mutants passed on its RTL (29 of 30 and 17 of 20 mutants caught; survivors 30, 93, 99 and 100). It
+  routed at +21.7 ps on the flow's extraction; its sign-off was stopped by the machine's out-of-memory killer
+  while other runs shared the machine, and the final run r28 built and signed off the same sources from a clean
+  checkout.
 
 .. list-table:: Setup at SS in mode func on the flow's own estimates and extraction, ps
    :header-rows: 1

@@ -389,3 +389,28 @@ area is the standard-cell area without the SRAMs. Each run has a record of its o
      - 55,845
      - 8,195
      - 0.618
+   * - :doc:`g01_grade_trials` (g04)
+     - 99c0bf0
+     - 4
+     - the released patches routed; equivalence EQUIVALENT; its sign-off stopped by the out-of-memory killer
+     - +21.7 (flow)
+     - 0
+     - +10.1 (flow)
+     - 0
+     - 0
+     - 55,349
+     - 8,144
+     - 0.616
+   * - :doc:`r28_release_1_3`
+     - 99c0bf0
+     - 4
+     - ``make signoff`` from a clean clone: SIGNOFF PASS for the ECO, release 1.2 and release 1.3 (833 ps) with
+       every own check; release 1.0's sign-off killed for memory and passed alone on the same build; exit 1
+     - +28.5
+     - 0
+     - +9.9
+     - 0
+     - 0
+     - 55,466
+     - 8,153
+     - 0.617

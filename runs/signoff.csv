@@ -20,6 +20,27 @@ pue,synth_cells,41740
 pue,timed_endpoints,32312
 pue,tone_slot_lane_cycles,272
 pue,wire_length_um,549783
+pue_1200mhz,bench_cycles,12330
+pue_1200mhz,bench_lanes,4
+pue_1200mhz,bench_passthrough_cycles,2
+pue_1200mhz,bench_tone_cycles,68
+pue_1200mhz,bench_tone_cycles_1_line,68
+pue_1200mhz,bench_workload_end_ns,6507.3
+pue_1200mhz,bench_workload_start_ns,2424
+pue_1200mhz,cell_area_um2,8152.93
+pue_1200mhz,core_area_um2,27098.3
+pue_1200mhz,die_area_um2,27833.8
+pue_1200mhz,excepted_endpoints,632
+pue_1200mhz,exceptions,34
+pue_1200mhz,hold_slack_ns,0.00988
+pue_1200mhz,max_delays_ns,15.833
+pue_1200mhz,period_ns,0.833
+pue_1200mhz,power_mw,78.3159
+pue_1200mhz,setup_slack_ns,0.028451
+pue_1200mhz,synth_cells,43863
+pue_1200mhz,timed_endpoints,36736
+pue_1200mhz,tone_slot_lane_cycles,272
+pue_1200mhz,wire_length_um,548333
 pue_eco,bench_cycles,11937
 pue_eco,bench_lanes,4
 pue_eco,bench_passthrough_cycles,2
