@@ -872,6 +872,181 @@ two and one more survivor, also equivalent at the ports:
 The bench run of the same date passes all nine runs with the new cases (13 of 13 items, tone slot 68
 cycles).
 
+Release 1.3, the 1.2 GHz grade
+------------------------------
+
+Release 1.3 is a faster speed grade of the block: release 1.1's function, register map, ports, pins, pin
+order and outline at an 833 ps ``clk``, a drop-in replacement for release 1.2. ``cfg_clk`` stays at 200 MHz
+and scan shift at 100 MHz. Its RTL is release 1.1's with the patches in ``grade/``, which make applies to a
+copy in ``build/pue_1200mhz/src``, and its constraints are ``constraints/pue_1200mhz.sdc``: release 1.1's with
+the core period and the three crossing bounds of one core period at 833 ps. The specification's 5 mW per
+SRAM scale with the clock to 6 mW for power and IR drop.
+
+Timing budget
+~~~~~~~~~~~~~
+
+Run r26 timed release 1.2's final layout at 833 ps with sign-off's parasitics. Of the stages that fail
+there, the overhead of a stage (clock to output of the launching flop, setup, the 30 ps uncertainty and the
+skew between launch and capture) is 146 to 219 ps, 165 ps on average. A grade stage may therefore hold about
+630 ps of routed logic at SS, and we plan each at 600 ps or less. At 1.0 GHz the limiting stages held 700 to
+815 ps, so each had to lose 150 to 215 ps.
+
+Synthesis at 1.0 GHz had built every stage that met 1 ns as cheaply as it could: the lanes' subtract was a
+chain of 16 full adders. Synthesized at 833 ps, release 1.1's RTL as it stands reaches +24.9 ps of setup
+slack at SS in sign-off's timing (trial g01 in ``runs/g01_grade_trials.rst``), but only with 21.4% of its
+cells in SLVT against the specification's 25%, and with the multiplies at the edge of what synthesis can
+reach. The grade therefore splits the multiplies, and every stage it changes reaches 500 ps or less when
+synthesized alone at SS:
+
+- Lanes. The column scaler delivers ``p`` as radix-4 Booth digits, recoded before the set select so that the
+  select path is not lengthened. E3 holds the carry-save rows of the complex product from a 4:2 compressor
+  tree, E4 the product sum's quotient and round-up bit, and E5 the result, in which the round-up enters the
+  subtract as its carry.
+- Pivot unit. Every multiply becomes a partial-product stage and a sum stage, and normalization and
+  denormalization take two stages each: 13 stages instead of 9.
+- Column scaler. The Booth digits of ``r`` are registered with the first operands, the products are formed
+  in three slices of ``r`` and summed in a stage of their own, and the rounding is the last stage into the
+  set: one stage more than before.
+- Output stream. The slots behind the output register form a ring written at its tail, so ``m_axis_tready``
+  meets 15 endpoints instead of more than 400, and every beat leaves in the same cycle as before.
+
+The sequencer is unchanged: synthesized alone at 560 ps its bank-role searches close in about 500 ps of
+logic, so no decision moves a cycle.
+
+Element update
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 10 41 41
+
+   * - Stage
+     - Edge
+     - Release 1.2
+     - Release 1.3
+   * - E0
+     - ``n+2``
+     - SRAM read
+     - SRAM read
+   * - E1
+     - ``n+3``
+     - Update read-data register
+     - Update read-data register
+   * - E2
+     - ``n+4``
+     - Operand registers (``x``, ``c``, ``p``)
+     - Operand registers (``x``, ``c``, Booth digits of ``p``)
+   * - E3
+     - ``n+5``
+     - Partial products, ``p`` split on its byte boundary
+     - Booth partial products reduced to two carry-save rows for each part
+   * - E4
+     - ``n+6``
+     - Product sum, rounding, saturation
+     - Product sum, quotient and round-up bit
+   * - E5
+     - ``n+7``
+     - Result register (subtract, saturate, zero)
+     - Result register (rounded product subtracted in one add, saturate, zero)
+   * - E6
+     - ``n+8``
+     - Pack register
+     - Pack register
+   * - E7
+     - ``n+9``
+     - Bank input register
+     - Bank input register
+   * - E8
+     - ``n+10``
+     - SRAM write
+     - SRAM write
+
+The table is for four lanes. At two lanes each half of a word takes the lane one cycle after the other, as
+in release 1.2, and the update takes exactly 8 cycles at both lane counts, which the slot programs need:
+a 7-cycle update would write the read of cycle 24 at cycle 31 and a 9-cycle one the read of cycle 19 at
+cycle 28, each onto a column ``k`` write in the single-port write bank. The grade's latency check requires
+the shortest and the longest update to be 8 cycles.
+
+Pivot chain
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Stage
+     - Step
+   * - E0
+     - SRAM read of the diagonal word
+   * - E1
+     - Column word into the raw column register of the column scaler
+   * - E2
+     - Diagonal into the pivot unit's input register, picked by a one-hot select of ``k``
+   * - E3
+     - Partial squares, ``a * a[15:8]`` and ``a * a[7:0]`` and the same for ``b``
+   * - E4
+     - Magnitude squared
+   * - E5
+     - Small-pivot threshold, normalization
+   * - E6
+     - Seed lookup
+   * - E7
+     - Partial products of ``t = x * y0``, ``y0`` split on bit 6
+   * - E8
+     - ``t``, kept as ``~t[29:11]`` and a flag for ``t[10:0] = 0``
+   * - E9
+     - Partial products of ``y0 * ef``, ``ef`` split on bit 10
+   * - E10
+     - ``y1``
+   * - E11
+     - Partial products of ``a * y1`` and ``b * y1``, ``y1`` in three slices of 7 bits
+   * - E12
+     - Product sums
+   * - E13
+     - Shift by ``sh`` and the rounding decision
+   * - E14
+     - Rounding, negation and saturation of the reciprocal to Q2.15
+   * - E15 to E22
+     - Column operand register, two rows a cycle, with the Booth digits of ``r`` loaded at E15
+   * - E16 to E23
+     - Slice products of ``c``, three digits of ``r`` each
+   * - E17 to E24
+     - Slice sums, with half an LSB added for the rounding
+   * - E18 to E25
+     - Saturated ``c`` values into the set, the last at E25
+
+The pivot unit's ``LATENCY`` is 13 and the column scaler's ``PIVOT_CHAIN`` 25 (E0 to E25), 9 cycles inside
+the specification's limit of 34. Counted from the request of the diagonal read, the set is complete 27
+cycles later. At four lanes that is slot cycle 51 (tone 0), 47 (tones 1 and 2) or 55 (tone 3), and the next
+tone's first word selects its operands at cycle 71, or 75 before a tone 0, so 20 cycles are left (11 at the
+limit of 34). At two lanes the set is complete by cycle 36 and needed at 139. The pivot's only enable is on
+its input register, so each stage holds its value until the next diagonal, and the column capture, ``k``
+and set stay in use until the set is complete, which an assertion checks.
+
+Clocking, power and mutants
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade keeps release 1.2's clock structure: the ten wrapper gates, the gates that synthesis infers
+from the RTL's load conditions (52 in all in the grade, whose new pipeline registers mostly load on every
+edge), the tree builder's options of release 1.2 and its leaf clusters of 30 um. No SRAM clock branch is
+moved. Its tree puts the SRAM clock pins 11.1 ps (mean) and 21.0 ps (latest) after the registers' mean at SS,
+against 31.7 and 45.1 ps in release 1.2 (clock reports of runs r28 and r26), and with that the read side of
+every SRAM meets 833 ps in sign-off, so the branches are budgeted as built. Moving each SRAM gate's clock input one level up the tree brought the pins
+to or before the mean in a scratch trial on placement estimates; it stays unbuilt, since nothing needs it.
+
+At 6 mW per SRAM the grade draws 78.3 mW on the sustained workload (estimate), of which 46.1 mW in the SRAMs
+and 32.2 mW in logic and clock tree, and its static IR drop is 1.82% (12.8 mV) against the limit of 3%, both
+from the sign-off of run r28 (``runs/r28_release_1_3.rst``).
+
+Sign-off's mutant analysis of the grade's RTL (trial g04 and run r28) catches 29 of 30 mutants over all modules and 17 of
+20 in control logic. Three of its four survivors are release 1.2's (93, 99 and 100: the sequencer's
+``col_first``, the column scaler's set register and the register port's ``core_ack``, above). The fourth, 30,
+inverts the test enable of bank 5's clock gate, so the gate stays open
+in functional mode and the macro is clocked in cycles without an access. The macro then ignores its inputs,
+since ``ce`` is low, and drives unknown read data, which no register captures, because read data are taken
+only in the cycle after a real read. No output changes, so no run of the locked bench can catch it, and it
+is listed as equivalent at the ports.
+
 Runs
 ----
 
