@@ -6,30 +6,55 @@ with one rank-1 downdate per idle line, four tones at a time, from a 128-bit inp
 128-bit output stream. It holds a pivot unit (complex reciprocal by seed table and one Newton-Raphson
 step), a column scaler, four update lanes, a sequencer with a six-bank role table, six 256x128 SRAMs,
 a register port on its own 200 MHz clock, and a 528-bit pass-through in exactly two register stages.
-It is one flat block in ASAP7 at 1.0 GHz. The design is described in `doc/plan.rst`, its ports and
+It is one flat block in ASAP7 at 1.0 GHz, and at 1.2 GHz in release 1.3, its speed grade. The design is described in `doc/plan.rst`, its ports and
 registers in `doc/interface.rst`, the review findings in `doc/design_review.rst`, and what chip
 integration receives in `doc/integration.rst`.
 
-![Routed block, release 1.2](runs/r24_final.png)
+![Routed block, release 1.3](runs/r28_final.png)
 
-The routed block of release 1.2 (run r24), every cell in the colour of its unit (cell counts from the
+The routed block of release 1.3 (run r28), every cell in the colour of its unit (cell counts from the
 routed DEF):
 
 | Unit | Colour | Cells |
 |---|---|---|
-| Lanes | red | 13,165 |
-| Column scaler | orange | 9,959 |
-| Pivot unit | olive | 4,898 |
-| Crossbar and SRAM channels | green | 7,472 |
-| Sequencer | purple | 2,853 |
-| Pass-through | cyan | 5,742 |
-| Streams | brown | 3,468 |
-| Register port | pink | 964 |
-| Word pack and core reset | lime | 452 |
-| Clock tree and clock gates | black | 464 |
+| Lanes | red | 16,863 |
+| Column scaler | orange | 13,497 |
+| Pivot unit | olive | 5,688 |
+| Crossbar and SRAM channels | green | 6,360 |
+| Sequencer | purple | 2,840 |
+| Pass-through | cyan | 5,413 |
+| Streams | brown | 2,659 |
+| Register port | pink | 993 |
+| Word pack and core reset | lime | 425 |
+| Clock tree and clock gates | black | 728 |
 | SRAMs | blue | 6 |
 
-**Release 1.2 (commit 41ce1fd). Status: signed off.** Release 1.2 is release 1.1's RTL built again for lower
+**Release 1.3 (commit 99c0bf0). Status: SIGNOFF PASS at every level; the release bars are not yet applied.** Release 1.3 is the block's 1.2 GHz speed grade: release
+1.1's function, register map, ports, pins, pin order and outline at an 833 ps `clk`, a drop-in replacement
+for release 1.2 at the chip level. Its RTL is release 1.1's with the patches in `grade/`, which make applies
+to a copy in `build/pue_1200mhz/src`: the lanes form their complex product from radix-4 Booth digits of `p`
+through a carry-save tree, the pivot unit and the column scaler split every multiply into a partial-product
+and a sum stage, and the output stream's slots form a ring so that `m_axis_tready` meets only a shallow cone
+(`doc/plan.rst`, Release 1.3). The element update stays exactly 8 cycles at both lane counts, and the pivot
+chain grows from 20 to 25 cycles of the specification's 34, which no port shows. Its constraints are
+`constraints/pue_1200mhz.sdc` and its sign-off configuration `signoff/pue_1200mhz.toml`, with the grade's
+limits (833 ps, 6 mW per SRAM) and the frozen comparison of ports, pins, pin order and outline against release
+1.2's final DEF of the same run. `make signoff SIGNOFF_OPTIONS=--record` from a clean checkout of commit 99c0bf0, run r28, rebuilt all four
+releases. It gave SIGNOFF PASS for the ECO of release 1.1, release 1.2 and release 1.3 (29 passed each, the
+grade's frozen comparison included), every own check passed on each, and the three earlier final DEFs
+matched their recorded hashes. Its sign-off of release 1.0 was stopped by the machine's out-of-memory killer
+while other sign-off runs shared the machine; run again alone on r28's build it gave SIGNOFF PASS (28
+passed), and release 1.0's own checks in r28 passed. The make target therefore exited with 1: no `make
+signoff` of this commit has yet ended with exit 0, and sign-off's release bars (`--release`) have not been
+applied to release 1.3 (`runs/r28_release_1_3.rst`). The run wrote release 1.3's figures to
+`runs/signoff.csv`.
+
+Release 1.2 timed at 833 ps missed by 139 ps in 2,130 endpoints (run r26, `runs/r26_grade_measurement.rst`),
+which set the grade's budget of 600 ps of logic a stage. Release 1.1's RTL synthesized at 833 ps alone closed
+too (trial g01, +24.9 ps), but with 21.4% of its cells in SLVT against the specification's 25%; the patched
+RTL closes with about 6% (`runs/g01_grade_trials.rst`).
+
+**Release 1.2 (commit 41ce1fd)** is release 1.1's RTL built again for lower
 logic power, a drop-in replacement for release 1.1 at the chip level: same RTL, ports, pins, pin order,
 outline, latencies and register map, with 35 clock gates that synthesis infers from the RTL's load
 conditions, a clock tree with wider leaf clusters and the kit's delay cells in hold repair on global routes
@@ -40,76 +65,86 @@ SIGNOFF_OPTIONS=--record` from a clean checkout of commit 41ce1fd, run r24, rebu
 1.0 (`signoff/pue.toml`), the ECO of release 1.1 (`signoff/pue_eco.toml`) and release 1.2
 (`signoff/pue_power.toml`, with its goals and the frozen comparison of ports, pins, pin order and outline
 against release 1.1's final DEF of the same run): SIGNOFF PASS for each, and every own check passed on each
-(`runs/r18_release_1_2.rst`). Release 1.0's and 1.1's final DEFs came out byte for byte as in run r17. The run's
-last step, the hash check of those two DEFs, stopped on a make rule that named an empty path, so the make
-target itself exited with an error; the rule is mended in commit f7d7aaa, and `make release-defs` with it on
-r24's build rebuilt nothing and passed. No later `make signoff` was run to its end. Commits after 41ce1fd change CI's grouping, the make stamps'
-temporary file and that rule, and documents; nothing that is built. The run also wrote all
-three configurations' figures to `runs/signoff.csv`.
+(`runs/r18_release_1_2.rst`). Run r26, `make signoff` from a clean checkout of commit 81a87fc, signed off
+releases 1.0, 1.1 and 1.2 again and ended with exit 0, with every final DEF byte for byte as before
+(`runs/r26_grade_measurement.rst`).
 
 **Release 1.1 (commit 9ae67b3)** is release 1.0 with a register-port handshake that holds at any ratio of `clk`
 to `cfg_clk`, made as an ECO on release 1.0's final database (`doc/interface.rst`, Register port and Resets).
-It was signed off in runs r16 and r17, and again in r24 with the same layout. **Release 1.0 (commit 69b5812)**
+It was signed off in runs r16 and r17, and again in r24 and r28 with the same layout. **Release 1.0 (commit 69b5812)**
 stays buildable: its RTL, constraints, testbench and layout scripts are unchanged, and `make views` and the
 stage targets build it into `build/pue`. The ECO's patches (`eco/*.patch`) are applied to a copy of the
-sources in `build/pue_eco/src`, which release 1.2 builds from too; `make eco-views` builds release 1.1's
-views into `build/pue_eco` and `make power-views` release 1.2's into `build/pue_power`.
+sources in `build/pue_eco/src`, which releases 1.2 and 1.3 build from too; `make eco-views` builds release
+1.1's views into `build/pue_eco`, `make power-views` release 1.2's into `build/pue_power` and `make
+grade-views` release 1.3's into `build/pue_1200mhz`, where the grade's patches (`grade/*.patch`) are applied
+to a further copy of the sources.
 
 **RTL freeze:** commit 34a4ea3, with the register-port change of `eco/register_port.patch` for releases
-1.1 and 1.2. **Frozen outline:** die 210.384 x 132.300 um (27,833.8 um2), core 208.224 x 130.140 um
+1.1, 1.2 and 1.3, and the grade's patches for release 1.3. **Frozen outline:** die 210.384 x 132.300 um (27,833.8 um2), core 208.224 x 130.140 um
 (27,098.3 um2), derived from the frozen RTL's synthesized area at 53% and 1.6:1 (`doc/plan.rst`, RTL
 freeze and frozen outline).
 
 ## Targets and measured results
 
-Figures from run r24 (`make signoff` from a clean checkout of commit 41ce1fd), sign-off of each
-configuration and the own checks in it, unless the Source column names another run's record. Release 1.1's
-column is its ECO configuration in r24, whose layout is byte for byte r17's. Figures marked (estimate) rest
-on the SRAM's typical-only Liberty, which the constraints derate by 10% (0.90 early, 1.10 late) at every
-corner, or on the specification's 5 mW per SRAM.
+Figures of releases 1.3 and 1.2 are from run r28 (`make signoff` from a clean checkout of commit 99c0bf0),
+sign-off of each configuration and the own checks in it; release 1.1's are from run r24, whose layout is
+byte for byte r17's and r28's. The Source column names any other run's record. Release 1.3's specification
+is the grade's: the specification's targets at an 833 ps `clk`, with 6 mW per SRAM and an element update of
+exactly 8 cycles. Figures marked (estimate) rest on the SRAM's typical-only Liberty, which the constraints
+derate by 10% (0.90 early, 1.10 late) at every corner, or on the specified power per SRAM.
 
-| Target | Specification | Release 1.2 | Release 1.1 | Source |
-|---|---|---|---|---|
-| Core clock | 1.0 GHz at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | setup slack +27.6 ps, both modes, every corner, extracted | +37.2 ps | sign-off slack |
-| Hold | met at SS and FF, 8 ps uncertainty | hold slack +5.6 ps (FF), both modes | +7.7 ps | sign-off slack |
-| Configuration clock | 200 MHz, asynchronous, 2.0 ns port delays | met; crossings bounded and listed | met | sign-off slack and crossings |
-| Register port | every reset alone, in mid-traffic, and an access in the first cycle after it | release 1.1's RTL, proved equal in 1.2's netlists | every `cfg_ack` belongs to the held access at 5:1, 1:1 and 1:4, every phase, after both resets and from random power-up values | unit bench and `test=cfg_handshake` (`runs/r13_eco_second_round.rst`, `runs/r15_power_up_flush.rst`), equivalence |
-| Port budgets | streams 400 ps, pass-through 450 ps in and 500 ps out | met | met | sign-off slack and clocks |
-| Pivot chain | at most 34 cycles | 20 cycles at 2 and 4 lanes | 20 | latency check |
-| Element update | at most 8 cycles | 8 cycles at 2 and 4 lanes | 8 | latency check |
-| Pass-through | exactly 2 cycles | 2 cycles | 2 | bench figure |
-| Tone slot | 272/LANES cycles | 68 cycles at 4 lanes (68 x 4 = 272) | 68 | bench workload figure |
-| SLVT share | at most 25% of cells | 7.0% of placed cells | 6.5% | SLVT check on the final DEF |
-| Fanout after cloning | at most 24 loads on pivot-row, scaled-column and lane-enable registers | at most 7, no register cloned | at most 7 | fanout check on the final netlist |
-| Placed cells | about 50,000 | 49,437 (no taps or fill) | 52,035 | sign-off placement |
-| Outline | about 1.6:1, 53% starting utilization, frozen at RTL freeze | 1.60:1, die 27,833.8 um2, 57.8% routed; ports, pins, pin order and outline equal to release 1.1's | 58.8% routed | floorplan and pin checks, sign-off frozen and goals |
-| Static IR drop | at most 3% per rail, 5 mW per SRAM | 2.03% (14.2 mV) (estimate) | 1.97% (13.8 mV) | sign-off ir |
-| Power | (workload) | 63.4 mW, of it 24.8 mW logic and clock, against a goal of at most 25.30 mW (estimate) | 65.8 mW, 27.2 mW logic | sign-off power and goals |
-| Routing | signals on M1 to M7, power on M8 and M9 | routed clean, 0 router violations; DRC and LVS pass | the same | sign-off routing, drc, lvs |
-| Scan | full scan, 16 chains | 16 chains (15 core, 1 cfg_clk), 7,314 flops, all shift, through every clock gate | the same | scan shift simulation on the routed netlist |
-| Function | bit-exact against the reference model | bench, gate-level simulation, coverage and mutants pass; final netlist proved equal to release 1.1's RTL | the same, against the patched RTL | sign-off function checks, equivalence |
-| Four-state after reset | no control output unknown after reset | none unknown, on the RTL and the final netlist | the same | four-state check |
-| Clock tree | (release 1.2's goals) | 237 ps insertion at SS (at most 298), 29.2 ps skew (at most 45), 45 clock gates | 271 ps, 28.0 ps, 10 gates | sign-off clocks and goals |
-| ECO of release 1.1 | changes only what the patch needs | - | 83 cells added, 91 removed, 0 resized, 0 moved, 308 nets routed again, each at its goal | sign-off frozen and goals |
+| Target | Specification | Release 1.3 | Release 1.2 | Release 1.1 | Source |
+|---|---|---|---|---|---|
+| Core clock | 1.0 GHz (1.3: 1.2 GHz) at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | setup slack +28.5 ps at 833 ps, both modes, every corner, extracted | +27.6 ps | +37.2 ps | sign-off slack |
+| Hold | met at SS and FF, 8 ps uncertainty | hold slack +9.9 ps (FF), both modes | +5.6 ps | +7.7 ps | sign-off slack |
+| Configuration clock | 200 MHz, asynchronous, 2.0 ns port delays | met; crossings bounded and listed | met | met | sign-off slack and crossings |
+| Register port | every reset alone, in mid-traffic, and an access in the first cycle after it | release 1.1's register port, unchanged; the locked bench's handshake runs pass at 833 ps | release 1.1's RTL, proved equal in 1.2's netlists | every `cfg_ack` belongs to the held access at 5:1, 1:1 and 1:4, every phase, after both resets and from random power-up values | unit bench and `test=cfg_handshake` (`runs/r13_eco_second_round.rst`, `runs/r15_power_up_flush.rst`), equivalence |
+| Port budgets | streams 400 ps, pass-through 450 ps in and 500 ps out | met at 833 ps | met | met | sign-off slack and clocks |
+| Pivot chain | at most 34 cycles | 25 cycles at 2 and 4 lanes | 20 | 20 | latency check |
+| Element update | at most 8 cycles (1.3: exactly 8) | 8 cycles, shortest and longest, at 2 and 4 lanes | 8 | 8 | latency check |
+| Pass-through | exactly 2 cycles | 2 cycles | 2 | 2 | bench figure |
+| Tone slot | 272/LANES cycles | 68 cycles at 4 lanes | 68 | 68 | bench workload figure |
+| SLVT share | at most 25% of cells | 5.8% of placed cells | 7.0% | 6.5% | SLVT check on the final DEF |
+| Fanout after cloning | at most 24 loads on pivot-row, scaled-column and lane-enable registers | at most 7, no register cloned | at most 7, no register cloned | at most 7 | fanout check on the final netlist |
+| Placed cells | about 50,000 | 55,466 (no taps or fill) | 49,437 | 52,035 | sign-off placement |
+| Outline | about 1.6:1, 53% starting utilization, frozen at RTL freeze | 61.7% routed; ports, pins, pin order and outline equal to release 1.2's | 1.60:1, die 27,833.8 um2, 57.8% routed; equal to release 1.1's | 58.8% routed | floorplan and pin checks, sign-off frozen |
+| Static IR drop | at most 3% per rail, 5 mW per SRAM (1.3: 6 mW) | 1.82% (12.8 mV) at 6 mW per SRAM (estimate) | 2.03% (14.2 mV) | 1.97% (13.8 mV) | sign-off ir |
+| Power | (workload) | 78.3 mW, of it 32.2 mW logic and clock (estimate) | 63.4 mW, 24.8 mW logic, against a goal of at most 25.30 mW | 65.8 mW, 27.2 mW logic | sign-off power, goals of 1.2 |
+| Routing | signals on M1 to M7, power on M8 and M9 | routed clean, 0 router violations; DRC and LVS pass | the same | the same | sign-off routing, drc, lvs |
+| Scan | full scan, 16 chains | 16 chains (15 core, 1 cfg_clk), 8,394 flops, all shift, through every clock gate | 7,314 flops, the same | the same | scan shift simulation on the routed netlist |
+| Function | bit-exact against the reference model | bench, gate-level simulation, coverage and mutants pass; final netlist proved equal to the grade's RTL | the same, equal to release 1.1's RTL | the same, against the patched RTL | sign-off function checks, equivalence |
+| Four-state after reset | no control output unknown after reset | none unknown, on the RTL and the final netlist | the same | the same | four-state check |
+| Clock tree | (release 1.2's goals; none for 1.3) | 280 ps insertion at SS, 29.0 ps skew, 52 clock gates | 237 ps insertion at SS (at most 298), 29.2 ps skew (at most 45), 45 clock gates | 271 ps, 28.0 ps, 10 gates | sign-off clocks and goals |
+| ECO of release 1.1 | changes only what the patch needs | - | - | 83 cells added, 91 removed, 0 resized, 0 moved, 308 nets routed again, each at its goal | sign-off frozen and goals |
 
 Sign-off's rtl check notes that 733 of 23,477 compare points of release 1.2's netlist and of release 1.1's
 (the lanes' partial products) rest on 20,000 random cycles and are not proved there. The equivalence
 checker proves both final netlists equal to release 1.1's RTL (`make power-equivalence` and `make
-eco-equivalence`, in `make signoff`), so those points are proved.
+eco-equivalence`, in `make signoff`), so those points are proved. It proves release 1.3's final netlist equal
+to the grade's RTL (`make grade-equivalence`).
 
 Run records are in `runs/`, with one table of every run in `runs/runs.rst`; `runs/signoff.csv` holds the
 figures of the last recorded sign-off run.
 
-Closed: every target above, release 1.2's goals (logic power, clock insertion delay and skew, the frozen
-interface) and the register port's reliance on `clk` being several times faster than `cfg_clk`, which
-release 1.0 had. `signoff/pending` is empty. Open:
+Closed: every target above, release 1.3's frozen interface, release 1.2's goals (logic power, clock insertion
+delay and skew, the frozen interface) and the register port's reliance on `clk` being several times faster
+than `cfg_clk`, which release 1.0 had. `signoff/pending` is empty. Open:
 
+- Release 1.3 has no `make signoff` run that ended with exit 0: r28's sign-off of release 1.0 was stopped by
+  the out-of-memory killer and passed when run again alone on the same build. A clean `make signoff` of
+  commit 99c0bf0 or later, run with nothing else on the machine, and sign-off's release bars on all four
+  configurations are still to be run.
+- CI took 31 minutes beside other runs and was not timed alone against the 20 minutes aimed at.
+- Release 1.3 draws 78.3 mW on the workload against release 1.2's 63.4 mW (estimates): a faster clock and
+  about 1,100 more flops. It has no power goal, and its new pipeline registers load on every edge, so the
+  inferred clock gates leave them ungated.
 - Release 1.2's logic power is 8.7% under release 1.1's, not the 10% aimed at. The rest needs RTL enables on
   registers that load on every edge, listed with their savings in `runs/r17_power_breakdown.rst` (the bank
   input words, about 0.7 mW, the pivot pipeline, about 0.35 mW, and others), for a later RTL revision.
 - Release 1.2's port registers stand farther from release 1.1's pins than release 1.0's did (review PR-9),
   which lengthens the port nets; timing is met.
 - Hold margin is smallest on the pass-through input: +5.6 ps at FF in release 1.2, +7.7 ps in release 1.1.
+  Release 1.3's worst hold is +9.9 ps at FF.
 - The units other than the SRAMs, the pins and the pass-through are placed where the placer puts them,
   which differs from the plan's first-cut regions. Two trials of the plan's arrangement missed: register
   regions by 672 ps of setup at placement (x1), and whole-unit regions on the slew limit at 74 pins with
@@ -118,14 +153,19 @@ release 1.0 had. `signoff/pending` is empty. Open:
   the register-port test mutants, one survives: a core that answers the flush without waiting for its
   request and acknowledge to fall, which does not show at the ports (`runs/r13_eco_second_round.rst`).
   Sign-off's mutant analysis of the ECO and of release 1.2 in r24 left these three (survivors 93, 99 and 100).
+  Release 1.3's leaves them and a fourth, 30, which holds bank 5's clock gate open in functional mode and
+  changes no output (`doc/plan.rst`, Release 1.3).
 - Releases 1.1 and 1.2 put two rules on the chip's reset control: both resets held together for sixteen
   cycles of the slower clock at power-up and whenever they are low together, and a register port reset that
   begins within two `clk` and four `cfg_clk` cycles after `rst_n` rises held as long
   (`doc/interface.rst`, Resets). The top-level bench and the four-state check hold both resets for less
   than the rule at their start, where it does no harm (`runs/r16_release_1_1.rst`).
 - Sign-off's DRC checks a fifth of the die's 308 windows a run. On release 1.1's layout 21 draws covered
-  about 203 windows, all clean; release 1.2's layout had r24's draw alone (`runs/r16_release_1_1.rst`).
+  about 203 windows, all clean; release 1.2's layout had r24's draw alone (`runs/r16_release_1_1.rst`), and
+  release 1.3's r28's alone.
 - No timing of the block inside the chip has been run (`doc/integration.rst`, Not run or not checked).
+- Release 1.3 was laid out at four lanes only. At two lanes its latency and arithmetic are simulated (latency
+  check, unit benches), but its timing was never measured.
 
 ## Building and testing
 
@@ -141,9 +181,13 @@ with its self-test. A fourth group applies the ECO's patches and runs sign-off's
 unit benches and the early sign-off run on the patched sources, and a fifth takes release 1.2 through
 placement, checks its pins against release 1.1's list, runs sign-off's early run on its placed DEF and the
 equivalence proof of its placed netlist against release 1.1's RTL, and runs the self-tests of the pin
-check and of the power estimate. The groups run side by side. On a clean checkout of commit 32b3804 with
-an empty HOME it passed 31 of 31 steps in 25 minutes, with a `make signoff` running beside it on the
-same machine; alone, earlier versions took 14 minutes.
+check and of the power estimate. A sixth group takes release 1.3 from the same patched sources with the
+grade's patches: its sources, unit benches and latency check, sign-off's function checks on its RTL, its
+flow through placement, its pins against the list, sign-off's early run on its placed DEF and the
+equivalence proof of its placed netlist against its own RTL. The groups run side by side. On a clean checkout of commit 99c0bf0 with
+an empty HOME it passed 39 of 39 steps in 31 minutes, with a `make signoff` and a sign-off of the grade
+running beside it on the same machine; it was not timed alone, and earlier versions took 14 minutes alone.
+The grade's group runs the register-port unit bench a second time, its longest step.
 
 `make signoff` rebuilds release 1.0 from the RTL to GDS, through the ECO stage on the routed database,
 and its hand-off views (`make views`: LEF, Liberty for SS, TT and FF, netlist, SPEF, SDC), and runs the
@@ -152,13 +196,17 @@ whole sign-off and the own checks. It then runs the functional ECO of release 1.
 signs off the ECO configuration with the own checks on its netlists (`make eco-signoff`, `eco-checks`).
 Then it builds release 1.2 from the patched sources (`make power-synth`, `power-place`, `power-cts`,
 `power-route`, `power-finish`, `power-gds`, `power-views`), signs it off with the own checks on its
-netlists (`make power-signoff`, `power-checks`), and checks release 1.0's and 1.1's final DEFs against run
-r17's hashes (`make release-defs`). It took 92 minutes in run r24. Every layout stage runs on 8 threads,
-pinned in the Makefile, so a layout repeats exactly. `SIGNOFF_OPTIONS=--record` writes the three
+netlists (`make power-signoff`, `power-checks`). Then it builds release 1.3 (`make grade-sources`,
+`grade-synth`, `grade-place`, `grade-cts`, `grade-route`, `grade-final`, `grade-gds`, `grade-views`), signs
+it off with the own checks on its netlists (`make grade-signoff`, `grade-checks`), and checks release 1.0's
+and 1.1's final DEFs against run r17's hashes and release 1.2's against run r26's (`make release-defs`).
+It took 130 minutes in run r28. Every layout stage runs on 8 threads,
+pinned in the Makefile, so a layout repeats exactly. `SIGNOFF_OPTIONS=--record` writes the four
 configurations' figures to `runs/signoff.csv`; `SIGNOFF_OPTIONS=--release` applies sign-off's release
 bars, which refuse `--record`. Other targets: `make synth`, `make place`, `make cts`, `make route`, `make
 eco`, `make finish`, `make gds`, `make picture`, `make picture-routed`, `make power-picture`, `make
-clock-report`, `make early`, `make power-early`, `make equivalence`, `make eco-equivalence`, `make
+clock-report`, `make early`, `make power-early`, `make grade-early`, `make grade-global-route`, `make
+grade-picture`, `make equivalence`, `make grade-equivalence`, `make eco-equivalence`, `make
 power-equivalence`, `make power-estimate` (a stage's power on the workload's activity, `POWER_STAGE=cts`
 and so on), `make eco-frozen` (writes `signoff/pue_eco_frozen.toml` from the ECO's change list) and `make
 extraction-difference`. `build/` holds every generated file; make it a link to a cache folder if wanted.
@@ -177,11 +225,12 @@ platform files under `$FLOW_HOME`.
 | `tb/` | the self-checking top-level testbench |
 | `tests/` | case generator and cases, unit benches, model tests, latency check, scan shift, four-state and workload activity simulations |
 | `model/` | bit-exact reference model and the cycle-level schedule model |
-| `constraints/` | SDC for modes `func` and `shift` |
+| `constraints/` | SDC for modes `func` and `shift`, and `pue_1200mhz.sdc` for release 1.3's mode `func` |
 | `flow/` | layout scripts, one a stage; `flow/power/` holds release 1.2's own stage scripts, its pin list (generated) and its power report |
 | `tools/` | tool-specific make includes, synthesis scripts, equivalence jobs, simulation wrappers |
-| `scripts/` | own checks, CI runner, layout picture, pin list, power breakdown |
-| `signoff/` | sign-off configurations of release 1.0, the ECO and release 1.2, locked limits, the ECO's frozen list (generated), pending list |
+| `scripts/` | own checks, CI runner, layout picture, pin list, power breakdown, stage timing, release comparison |
+| `signoff/` | sign-off configurations of release 1.0, the ECO, release 1.2 and release 1.3, locked limits, the ECO's frozen list (generated), pending list |
+| `grade/` | release 1.3: its RTL and test patches on release 1.1's patched sources, and its design file |
 | `eco/` | the ECO of release 1.1: RTL, constraint and test patches, the netlist patch and layout scripts, the ECO's design file |
 | `doc/` | plan, interface, design review, integration notes, cloned-register list (generated) |
 | `runs/` | run table and records |
