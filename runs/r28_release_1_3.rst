@@ -84,8 +84,14 @@ main figures:
 Not run
 -------
 
-- Sign-off's release bars (``--release``) were not applied to this run's build: a release run of release 1.0
-  was started beside the grade's sign-off and stopped when the machine's free memory fell to 9 GB.
+- Sign-off's release bars were applied to release 1.3 alone on this run's build, with the figures that this
+  run recorded, and passed::
+
+     SIGNOFF PASS pue_1200mhz: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+  The release runs of releases 1.0, 1.1 and 1.2 were not made: one of release 1.0 started beside the grade's
+  sign-off and one of release 1.2 beside the grade's release run were stopped when the machine's free memory
+  fell to 9 GB and 4 GB.
 - As in every run, sign-off's DRC drew 62 of the die's 308 windows of release 1.3's layout, and no further
   draw by seed was made.
 - LANES=2 was simulated (latency check, unit benches) but not laid out.

@@ -29,7 +29,7 @@ routed DEF):
 | Clock tree and clock gates | black | 728 |
 | SRAMs | blue | 6 |
 
-**Release 1.3 (commit 99c0bf0). Status: SIGNOFF PASS at every level; the release bars are not yet applied.** Release 1.3 is the block's 1.2 GHz speed grade: release
+**Release 1.3 (commit 99c0bf0). Status: SIGNOFF PASS at every level, and under the release bars.** Release 1.3 is the block's 1.2 GHz speed grade: release
 1.1's function, register map, ports, pins, pin order and outline at an 833 ps `clk`, a drop-in replacement
 for release 1.2 at the chip level. Its RTL is release 1.1's with the patches in `grade/`, which make applies
 to a copy in `build/pue_1200mhz/src`: the lanes form their complex product from radix-4 Booth digits of `p`
@@ -45,9 +45,10 @@ grade's frozen comparison included), every own check passed on each, and the thr
 matched their recorded hashes. Its sign-off of release 1.0 was stopped by the machine's out-of-memory killer
 while other sign-off runs shared the machine; run again alone on r28's build it gave SIGNOFF PASS (28
 passed), and release 1.0's own checks in r28 passed. The make target therefore exited with 1: no `make
-signoff` of this commit has yet ended with exit 0, and sign-off's release bars (`--release`) have not been
-applied to release 1.3 (`runs/r28_release_1_3.rst`). The run wrote release 1.3's figures to
-`runs/signoff.csv`.
+signoff` of this commit has yet ended with exit 0. The run wrote release 1.3's figures to `runs/signoff.csv`,
+and sign-off's release bars, applied to release 1.3 on r28's build, passed (`signoff run
+signoff/pue_1200mhz.toml --release`: SIGNOFF PASS, 30 passed); those of releases 1.0 to 1.2 were not applied
+to this build (`runs/r28_release_1_3.rst`).
 
 Release 1.2 timed at 833 ps missed by 139 ps in 2,130 endpoints (run r26, `runs/r26_grade_measurement.rst`),
 which set the grade's budget of 600 ps of logic a stage. Release 1.1's RTL synthesized at 833 ps alone closed
@@ -132,8 +133,8 @@ than `cfg_clk`, which release 1.0 had. `signoff/pending` is empty. Open:
 
 - Release 1.3 has no `make signoff` run that ended with exit 0: r28's sign-off of release 1.0 was stopped by
   the out-of-memory killer and passed when run again alone on the same build. A clean `make signoff` of
-  commit 99c0bf0 or later, run with nothing else on the machine, and sign-off's release bars on all four
-  configurations are still to be run.
+  commit 99c0bf0 or later, run with nothing else on the machine, and sign-off's release bars on releases 1.0,
+  1.1 and 1.2 of such a run are still to be run.
 - CI took 31 minutes beside other runs and was not timed alone against the 20 minutes aimed at.
 - Release 1.3 draws 78.3 mW on the workload against release 1.2's 63.4 mW (estimates): a faster clock and
   about 1,100 more flops. It has no power goal, and its new pipeline registers load on every edge, so the
