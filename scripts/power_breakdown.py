@@ -13,7 +13,7 @@ from collections import defaultdict
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import layout_picture  # noqa: E402
 
-clock_periods_ns = {"clk": 1.0, "cfg_clk": 5.0}
+period_figures = {"clk": "period_clk_ns", "cfg_clk": "period_cfg_clk_ns"}
 clock_pins = {"CLK", "GCLK", "clk"}
 physical_prefixes = ("TAPCELL", "FILLER", "DECAP")
 flop_prefixes = ("DFF", "SDF", "DHL", "DLL")
@@ -48,6 +48,19 @@ def read_figures(run):
         fail("%s lacks the figures %s" % (path, ", ".join(missing)))
     notes = report.get("checks", {}).get("power", {}).get("notes", [])
     return {name: float(figures[name]) for name in figure_names}, report.get("name", "?"), notes
+
+
+def read_periods(run):
+    """The clock periods of the run's constraints, in ns, from its report's figures."""
+    path = os.path.join(run, "report.json")
+    figures = json.load(open(path)).get("figures") or {}
+    periods = {}
+    for port, name in period_figures.items():
+        value = figures.get(name)
+        if not isinstance(value, (int, float)) or value <= 0:
+            fail("%s has no positive figure %s, so the toggle rates of %s cannot be counted" % (path, name, port))
+        periods[port] = float(value)
+    return periods
 
 
 # INSTANCE POWER
@@ -261,6 +274,7 @@ def heading(text, underline):
 # BREAKDOWN
 def breakdown(run, def_file):
     figures, run_name, notes = read_figures(run)
+    clock_periods_ns = read_periods(run)
     instances = read_instances(os.path.join(run, "power", "instances.tsv"))
     activity = read_activity(os.path.join(run, "activity", "activity.tcl"))
 
@@ -499,6 +513,8 @@ def self_test(run, def_file, out_file):
     renamed = set([line for line in instance_lines[1:] if line.startswith("u_")][:largest_unmatched + 1])
     garbled = list(activity_lines)
     garbled[middle] = garbled[middle].rsplit(" ", 1)[0]
+    report = json.load(open(os.path.join(run, "report.json")))
+    report.get("figures", {}).pop(period_figures["clk"], None)
     cases = [
         ("instance table without header", "instances.tsv", instance_lines[1:]),
         ("instance table without leakage column",
@@ -508,6 +524,7 @@ def self_test(run, def_file, out_file):
          "instances.tsv", [instance_lines[0]] + ["x" + line if line in renamed else line
                                                  for line in instance_lines[1:]]),
         ("activity with a garbled line", "activity.tcl", garbled),
+        ("report without the period of clk", "report.json", json.dumps(report).split("\n")),
     ]
     failures = 0
     with tempfile.TemporaryDirectory() as work:
@@ -515,7 +532,10 @@ def self_test(run, def_file, out_file):
             folder = os.path.join(work, re.sub(r"\W+", "_", title))
             os.makedirs(os.path.join(folder, "power"))
             os.makedirs(os.path.join(folder, "activity"))
-            shutil.copy(os.path.join(run, "report.json"), folder)
+            if spoiled == "report.json":
+                open(os.path.join(folder, "report.json"), "w").write("\n".join(lines))
+            else:
+                shutil.copy(os.path.join(run, "report.json"), folder)
             for source, target in ((instances_path, os.path.join(folder, "power", "instances.tsv")),
                                    (activity_path, os.path.join(folder, "activity", "activity.tcl"))):
                 if os.path.basename(target) == spoiled:
