@@ -414,3 +414,17 @@ area is the standard-cell area without the SRAMs. Each run has a record of its o
      - 55,466
      - 8,153
      - 0.617
+   * - :doc:`r29_clean_signoff`
+     - 2e77fc5
+     - 4
+     - ``make signoff`` from a clean clone, alone on the machine: SIGNOFF PASS for releases 1.0, 1.1 (ECO), 1.2
+       and 1.3 with every own check, the three earlier final DEFs on their hashes; exit 0; release bars applied
+       to all four on its build
+     - +28.5
+     - 0
+     - +9.9
+     - 0
+     - 0
+     - 55,466
+     - 8,153
+     - 0.617

@@ -29,7 +29,7 @@ routed DEF):
 | Clock tree and clock gates | black | 728 |
 | SRAMs | blue | 6 |
 
-**Release 1.3 (commit 99c0bf0). Status: SIGNOFF PASS at every level, and under the release bars.** Release 1.3 is the block's 1.2 GHz speed grade: release
+**Release 1.3 (commit 2e77fc5). Status: SIGNOFF PASS at every level in one `make signoff` that ended with exit 0, and under the release bars.** Release 1.3 is the block's 1.2 GHz speed grade: release
 1.1's function, register map, ports, pins, pin order and outline at an 833 ps `clk`, a drop-in replacement
 for release 1.2 at the chip level. Its RTL is release 1.1's with the patches in `grade/`, which make applies
 to a copy in `build/pue_1200mhz/src`: the lanes form their complex product from radix-4 Booth digits of `p`
@@ -39,16 +39,15 @@ and a sum stage, and the output stream's slots form a ring so that `m_axis_tread
 chain grows from 20 to 25 cycles of the specification's 34, which no port shows. Its constraints are
 `constraints/pue_1200mhz.sdc` and its sign-off configuration `signoff/pue_1200mhz.toml`, with the grade's
 limits (833 ps, 6 mW per SRAM) and the frozen comparison of ports, pins, pin order and outline against release
-1.2's final DEF of the same run. `make signoff SIGNOFF_OPTIONS=--record` from a clean checkout of commit 99c0bf0, run r28, rebuilt all four
-releases. It gave SIGNOFF PASS for the ECO of release 1.1, release 1.2 and release 1.3 (29 passed each, the
-grade's frozen comparison included), every own check passed on each, and the three earlier final DEFs
-matched their recorded hashes. Its sign-off of release 1.0 was stopped by the machine's out-of-memory killer
-while other sign-off runs shared the machine; run again alone on r28's build it gave SIGNOFF PASS (28
-passed), and release 1.0's own checks in r28 passed. The make target therefore exited with 1: no `make
-signoff` of this commit has yet ended with exit 0. The run wrote release 1.3's figures to `runs/signoff.csv`,
-and sign-off's release bars, applied to release 1.3 on r28's build, passed (`signoff run
-signoff/pue_1200mhz.toml --release`: SIGNOFF PASS, 30 passed); those of releases 1.0 to 1.2 were not applied
-to this build (`runs/r28_release_1_3.rst`).
+1.2's final DEF of the same run. `make signoff SIGNOFF_OPTIONS=--record` from a clean checkout of commit 2e77fc5, run r29, with nothing else
+on the machine, rebuilt all four releases and gave SIGNOFF PASS for release 1.0 (28 passed), the ECO of
+release 1.1, release 1.2 and release 1.3 (29 passed each, the grade's frozen comparison included). Every own
+check passed on each, the three earlier final DEFs matched their recorded hashes, and the make target exited
+with 0 after 131 minutes. Sign-off's release bars, applied to each of the four configurations on r29's build,
+passed (SIGNOFF PASS with 29 passed for release 1.0 and 30 for each of the others; `runs/r29_clean_signoff.rst`). Commit 2e77fc5 builds the same design as commit
+99c0bf0, whose run r28 gave the same figures in every row of `runs/signoff.csv` but ended with exit 1, after
+its sign-off of release 1.0 was stopped by the out-of-memory killer while other runs shared the machine
+(`runs/r28_release_1_3.rst`).
 
 Release 1.2 timed at 833 ps missed by 139 ps in 2,130 endpoints (run r26, `runs/r26_grade_measurement.rst`),
 which set the grade's budget of 600 ps of logic a stage. Release 1.1's RTL synthesized at 833 ps alone closed
@@ -87,9 +86,9 @@ freeze and frozen outline).
 
 ## Targets and measured results
 
-Figures of releases 1.3 and 1.2 are from run r28 (`make signoff` from a clean checkout of commit 99c0bf0),
-sign-off of each configuration and the own checks in it; release 1.1's are from run r24, whose layout is
-byte for byte r17's and r28's. The Source column names any other run's record. Release 1.3's specification
+Figures of releases 1.3 and 1.2 are from run r29 (`make signoff` from a clean checkout of commit 2e77fc5),
+sign-off of each configuration and the own checks in it, and equal run r28's; release 1.1's are from run r24,
+whose layout is byte for byte r17's, r28's and r29's. The Source column names any other run's record. Release 1.3's specification
 is the grade's: the specification's targets at an 833 ps `clk`, with 6 mW per SRAM and an element update of
 exactly 8 cycles. Figures marked (estimate) rest on the SRAM's typical-only Liberty, which the constraints
 derate by 10% (0.90 early, 1.10 late) at every corner, or on the specified power per SRAM.
@@ -131,10 +130,6 @@ Closed: every target above, release 1.3's frozen interface, release 1.2's goals 
 delay and skew, the frozen interface) and the register port's reliance on `clk` being several times faster
 than `cfg_clk`, which release 1.0 had. `signoff/pending` is empty. Open:
 
-- Release 1.3 has no `make signoff` run that ended with exit 0: r28's sign-off of release 1.0 was stopped by
-  the out-of-memory killer and passed when run again alone on the same build. A clean `make signoff` of
-  commit 99c0bf0 or later, run with nothing else on the machine, and sign-off's release bars on releases 1.0,
-  1.1 and 1.2 of such a run are still to be run.
 - CI took 31 minutes beside other runs and was not timed alone against the 20 minutes aimed at.
 - Release 1.3 draws 78.3 mW on the workload against release 1.2's 63.4 mW (estimates): a faster clock and
   about 1,100 more flops. It has no power goal, and its new pipeline registers load on every edge, so the
@@ -201,7 +196,7 @@ netlists (`make power-signoff`, `power-checks`). Then it builds release 1.3 (`ma
 `grade-synth`, `grade-place`, `grade-cts`, `grade-route`, `grade-final`, `grade-gds`, `grade-views`), signs
 it off with the own checks on its netlists (`make grade-signoff`, `grade-checks`), and checks release 1.0's
 and 1.1's final DEFs against run r17's hashes and release 1.2's against run r26's (`make release-defs`).
-It took 130 minutes in run r28. Every layout stage runs on 8 threads,
+It took 131 minutes in run r29, alone on the machine. Every layout stage runs on 8 threads,
 pinned in the Makefile, so a layout repeats exactly. `SIGNOFF_OPTIONS=--record` writes the four
 configurations' figures to `runs/signoff.csv`; `SIGNOFF_OPTIONS=--release` applies sign-off's release
 bars, which refuse `--record`. Other targets: `make synth`, `make place`, `make cts`, `make route`, `make
