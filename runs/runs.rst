@@ -428,3 +428,16 @@ area is the standard-cell area without the SRAMs. Each run has a record of its o
      - 55,466
      - 8,153
      - 0.617
+   * - :doc:`r30_ci_and_two_lanes`
+     - 491121e
+     - 2
+     - placement of release 1.3 at two lanes (and CI timed alone on bd92973: 39 of 39 steps in 1,219 s;
+       release 1.3 rebuilt to the same final DEF as r29; grade DRC seed draws stopped unfinished)
+     - +20.6
+     - 0
+     - not timed
+     - not run
+     - not run
+     - 39,211
+     - not measured
+     - 0.549

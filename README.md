@@ -160,7 +160,7 @@ than `cfg_clk`, which release 1.0 had. `signoff/pending` is empty. Open:
   release 1.3's r28's alone.
 - No timing of the block inside the chip has been run (`doc/integration.rst`, Not run or not checked).
 - Release 1.3 was laid out at four lanes only. At two lanes its latency and arithmetic are simulated (latency
-  check, unit benches). Its placement alone was run once, from commit 491121e (`make grade-place LANES=2`):
+  check, unit benches). Its placement alone was run once, in run r30 from commit 491121e (`make grade-place LANES=2`):
   setup +20.6 ps at SS with ideal clocks, 43,718 cells, against +19.7 ps and 52,207 cells at four lanes from
   the same commit. It was not carried on to the clock tree or routing.
 
@@ -184,7 +184,7 @@ flow through placement, its pins against the list, sign-off's early run on its p
 equivalence proof of its placed netlist against its own RTL. The groups run side by side. On a clean checkout of commit 99c0bf0 with
 an empty HOME it passed 39 of 39 steps in 31 minutes, with a `make signoff` and a sign-off of the grade
 running beside it on the same machine. On a clean checkout of commit bd92973 with an empty HOME, alone on the
-machine, it passed 39 of 39 steps in 1,219 s (20 minutes).
+machine, it passed 39 of 39 steps in 1,219 s (20 minutes, run r30).
 The grade's group runs the register-port unit bench a second time, its longest step.
 
 `make signoff` rebuilds release 1.0 from the RTL to GDS, through the ECO stage on the routed database,
