@@ -979,3 +979,21 @@ grade-checks: $(GRADE)/final.def
 	$(MAKE) --no-print-directory grade-equivalence GRADE_EQ_DB=$(GRADE)/final.odb || echo equivalence >> $(GRADE_CHECKS_FAILED)
 	@if [ -s $(GRADE_CHECKS_FAILED) ]; then echo "grade-checks: failed: $$(tr '\n' ' ' < $(GRADE_CHECKS_FAILED))"; exit 1; fi
 	@echo "grade-checks: every own check passed on release 1.3's netlists"
+
+# VIEWS AGAINST FLAT TIMING
+# Each corner's Liberty view, instantiated in a top of its own, against the block's netlist and the same
+# corner's parasitics, port by port. Release 1.3 by default; VIEW_BUILD=$(POWER) after make power-views.
+VIEW_BUILD ?= $(GRADE)
+
+.PHONY: view-timing view-timing-self-test
+
+view-timing:
+	python3 scripts/view_timing.py --build $(VIEW_BUILD) --out $(VIEW_BUILD)/view_timing
+
+# The fast view read at the slow corner must be found optimistic.
+view-timing-self-test:
+	mkdir -p $(VIEW_BUILD)/view_timing_self_test
+	status=0; python3 scripts/view_timing.py --build $(VIEW_BUILD) --out $(VIEW_BUILD)/view_timing_self_test \
+	  --corners slow --view-corner fast > $(VIEW_BUILD)/view_timing_self_test/result.txt || status=$$?; \
+	  tail -3 $(VIEW_BUILD)/view_timing_self_test/result.txt; \
+	  [ $$status -eq 1 ] && grep -q 'port checks are optimistic' $(VIEW_BUILD)/view_timing_self_test/result.txt
