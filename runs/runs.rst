@@ -441,3 +441,16 @@ area is the standard-cell area without the SRAMs. Each run has a record of its o
      - 39,211
      - not measured
      - 0.549
+   * - :doc:`r31_drc_draws_and_two_lanes`
+     - e8bfd79
+     - 2
+     - GDS of release 1.3 at two lanes, partial sign-off runs all passing (and DRC seed draws of releases
+       1.3 and 1.2, all clean)
+     - +27.3
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 46,117
+     - 6,909
+     - 0.571

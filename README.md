@@ -155,14 +155,22 @@ than `cfg_clk`, which release 1.0 had. `signoff/pending` is empty. Open:
   begins within two `clk` and four `cfg_clk` cycles after `rst_n` rises held as long
   (`doc/interface.rst`, Resets). The top-level bench and the four-state check hold both resets for less
   than the rule at their start, where it does no harm (`runs/r16_release_1_1.rst`).
-- Sign-off's DRC checks a fifth of the die's 308 windows a run. On release 1.1's layout 21 draws covered
-  about 203 windows, all clean; release 1.2's layout had r24's draw alone (`runs/r16_release_1_1.rst`), and
-  release 1.3's r28's alone.
+- Sign-off's DRC checks a fifth of the die's 308 windows a run, weighted to the windows that hold most.
+  On release 1.1's layout 21 draws covered about 203 windows. On release 1.3's layout the default draw and
+  30 seeds covered 221 (219 of the 236 windows not wholly over an SRAM), and on release 1.2's the same draws
+  covered 207, all clean (run r31, `runs/r31_drc_draws_and_two_lanes.rst`). The
+  windows never drawn, most of them over the SRAMs and the rest at the west and east edges, are not checked.
 - No timing of the block inside the chip has been run (`doc/integration.rst`, Not run or not checked).
-- Release 1.3 was laid out at four lanes only. At two lanes its latency and arithmetic are simulated (latency
-  check, unit benches). Its placement alone was run once, in run r30 from commit 491121e (`make grade-place LANES=2`):
-  setup +20.6 ps at SS with ideal clocks, 43,718 cells, against +19.7 ps and 52,207 cells at four lanes from
-  the same commit. It was not carried on to the clock tree or routing.
+- `make view-timing`, which holds each corner's Liberty view to timing of the netlist and SPEF port by port,
+  fails on releases 1.3 and 1.2 (run r31). Release 1.3's view of `pt_out_data[142]` is up to 27 ps optimistic
+  for hold (9.3 ps at FF) and release 1.2's of `pt_out_data[301]` 1.6 ps for setup, so the chip must time
+  those pins from the netlist and SPEF (`doc/integration.rst`, Timing views against the netlist). Every
+  input is 3 to 33 ps pessimistic in the views.
+- Release 1.3 is signed off at four lanes. At two lanes it was laid out to GDS from commit e8bfd79 (run r31)
+  and sign-off ran on it in partial runs only: setup +27.3 ps at SS, hold +6.9 ps at FF, 46,117 cells,
+  IR drop 2.00% and 65.9 mW on the workload (estimates), the locked bench passing on its final netlist,
+  and routing, DRC's default draw and LVS clean. The checks that compare it with the RTL, and `make
+  signoff`, were not run at two lanes.
 
 ## Building and testing
 
@@ -202,7 +210,7 @@ It took 131 minutes in run r29, alone on the machine. Every layout stage runs on
 pinned in the Makefile, so a layout repeats exactly. `SIGNOFF_OPTIONS=--record` writes the four
 configurations' figures to `runs/signoff.csv`; `SIGNOFF_OPTIONS=--release` applies sign-off's release
 bars, which refuse `--record`. Other targets: `make synth`, `make place`, `make cts`, `make route`, `make
-eco`, `make finish`, `make gds`, `make picture`, `make picture-routed`, `make power-picture`, `make
+eco`, `make finish`, `make gds`, `make picture`, `make picture-routed`, `make power-picture`, `make view-timing` (the Liberty views against the netlist, `VIEW_BUILD=build/pue_power` for release 1.2), `make
 clock-report`, `make early`, `make power-early`, `make grade-early`, `make grade-global-route`, `make
 grade-picture`, `make equivalence`, `make grade-equivalence`, `make eco-equivalence`, `make
 power-equivalence`, `make power-estimate` (a stage's power on the workload's activity, `POWER_STAGE=cts`
