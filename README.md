@@ -159,7 +159,8 @@ than `cfg_clk`, which release 1.0 had. `signoff/pending` is empty. Open:
   On release 1.1's layout 21 draws covered about 203 windows. On release 1.3's layout the default draw and
   30 seeds covered 221 (219 of the 236 windows not wholly over an SRAM), and on release 1.2's the same draws
   covered 207, all clean (run r31, `runs/r31_drc_draws_and_two_lanes.rst`). The
-  windows never drawn, most of them over the SRAMs and the rest at the west and east edges, are not checked.
+  windows never drawn, most of them over the SRAMs, the rest at the west and east edges and, on
+  release 1.2, east of the last SRAM's top half, are not checked.
 - No timing of the block inside the chip has been run (`doc/integration.rst`, Not run or not checked).
 - `make view-timing`, which holds each corner's Liberty view to timing of the netlist and SPEF port by port,
   fails on releases 1.3 and 1.2 (run r31). Release 1.3's view of `pt_out_data[142]` is up to 27 ps optimistic
