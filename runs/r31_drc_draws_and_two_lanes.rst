@@ -139,6 +139,13 @@ For a second opinion, OpenROAD's own timing-model writer was run once by hand on
 from the final DEF and the same SPEF. Its view matched the netlist at every input within 0.1 ps, but was
 optimistic for hold at all but one output, by up to 46 ps, so it was not taken up.
 
+CI
+--
+
+``.ci/run`` on a clean clone of ce869ac with an empty HOME, alone on this machine::
+
+   ci: 39 passed, 0 failed, 0 missed of 39 steps in 497 s
+
 Not run
 -------
 
