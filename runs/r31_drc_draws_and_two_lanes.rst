@@ -106,6 +106,12 @@ and the workload run reports ``FIGURE lanes 2`` and ``FIGURE tone_cycles 136.000
      - 0, 0, pass
      - 0, 0, pass
 
+.. image:: r31_two_lanes.png
+
+The routed two-lane grade, coloured by unit as in the README (``make grade-picture LANES=2``): two lanes
+(red) in the south-west, the column scaler (orange) and pivot unit (olive) in the east, the pass-through
+(cyan) at both edges.
+
 The worst setup path at two lanes runs in the column scaler, from ``u_colscale.digit_one[18]`` to
 ``u_colscale.product[284]``. The worst hold path is the scan input ``scan_in[15]`` into
 ``u_regs.request_wdata[28]`` at FF, in the register port's chain. At two lanes the same workload takes twice
