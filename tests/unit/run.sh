@@ -25,6 +25,7 @@ benches=(
   "stream_in|pue_stream_in_tb|||rtl/pue_stream_in.sv"
   "stream_out|pue_stream_out_tb|||rtl/pue_stream_out.sv"
   "regs|pue_regs_tb|||rtl/pue_sync.sv rtl/pue_regs.sv"
+  "seq|pue_seq_tb|||rtl/pue_seq.sv"
 )
 
 run_bench() {
