@@ -723,6 +723,14 @@ module pue_seq #(
   end
 
   // STATUS
+  // A CLEAR acts before any other update in its cycle, so a small pivot counted in the CLEAR's own cycle is
+  // the first case after it.
+  logic [15:0] small_count_base;
+  logic        small_first_free;
+
+  assign small_count_base = clear ? 16'd0 : small_count;
+  assign small_first_free = clear || !small_first[31];
+
   always_ff @(posedge clk) begin
     if (reset) begin
       busy <= 1'b0;
@@ -766,8 +774,8 @@ module pue_seq #(
       end
       if (busy && scaled_valid && scaled_small) begin
         small_seen <= 1'b1;
-        small_count <= small_count + 16'd1;
-        if (!small_first[31]) begin
+        small_count <= small_count_base + 16'd1;
+        if (small_first_free) begin
           small_first <= {1'b1, 11'd0, pending_line, pending_downdate, pending_tone, 1'b0, pending_batch};
         end
       end
