@@ -115,8 +115,8 @@ set_max_delay 5000 -ignore_clock_latency -from $flush_acknowledge -to $flush_ack
 set_false_path -hold -from $flush_acknowledge -to $flush_acknowledge_sync
 
 # The registered core reset reaches the cfg synchronizer at any phase of cfg_clk. It only gives the flush
-# a value while both resets are held for ten cycles of the slower clock, so one cfg period bounds the path.
-# No hold check across the crossing.
+# a value while both resets are held for sixteen cycles of the slower clock (Interface, Resets), so one
+# cfg period bounds the path. No hold check across the crossing.
 set core_reset [get_cells {reset$*}]
 set core_reset_sync [get_cells {u_regs.core_reset_synchronizer.*}]
 set_max_delay 5000 -ignore_clock_latency -from $core_reset -to $core_reset_sync

@@ -41,8 +41,8 @@
 +  // stayed low since that drain's flush rose, and a flush raised again before the core has answered its
 +  // fall would let the old answer end the new flush.
 +  // While the core reset is seen as well, the flush is raised and the drain dropped whatever their state,
-+  // which gives the loop a value at power-up. The two resets must then stay low together for ten cycles of
-+  // the slower clock, so that the core's answer has settled on the raised flush before either reset ends.
++  // which gives the loop a value at power-up. The two resets must then stay low together for sixteen cycles
++  // of the slower clock (Interface, Resets), so the core's answer has settled before either reset ends.
 +  assign both_resets = cfg_reset & core_reset_seen;
 +
 +  always_ff @(posedge cfg_clk) begin
@@ -132,8 +132,8 @@
 +set_false_path -hold -from $flush_acknowledge -to $flush_acknowledge_sync
 +
 +# The registered core reset reaches the cfg synchronizer at any phase of cfg_clk. It only gives the flush
-+# a value while both resets are held for ten cycles of the slower clock, so one cfg period bounds the path.
-+# No hold check across the crossing.
++# a value while both resets are held for sixteen cycles of the slower clock (Interface, Resets), so one
++# cfg period bounds the path. No hold check across the crossing.
 +set core_reset [get_cells {reset$*}]
 +set core_reset_sync [get_cells {u_regs.core_reset_synchronizer.*}]
 +set_max_delay 5000 -ignore_clock_latency -from $core_reset -to $core_reset_sync
@@ -161,8 +161,8 @@
 +set_false_path -hold -from $flush_acknowledge -to $flush_acknowledge_sync
 +
 +# The registered core reset reaches the cfg synchronizer at any phase of cfg_clk. It only gives the flush
-+# a value while both resets are held for ten cycles of the slower clock, so one cfg period bounds the path.
-+# No hold check across the crossing.
++# a value while both resets are held for sixteen cycles of the slower clock (Interface, Resets), so one
++# cfg period bounds the path. No hold check across the crossing.
 +set core_reset [get_cells {reset$*}]
 +set core_reset_sync [get_cells {u_regs.core_reset_synchronizer.*}]
 +set_max_delay 10000 -ignore_clock_latency -from $core_reset -to $core_reset_sync
