@@ -354,8 +354,8 @@ ratios.
        access B with access A's acknowledge and data, and at 1:4 it performs one access twice. The
        review's simulations failed 5 of 300 runs at 1:1 and 97 of 300 at 1:4, none at 5:1.
      - Serious
-     - The Interface document requires a register port reset that begins less than two ``clk`` and four
-       ``cfg_clk`` cycles after ``rst_n`` rises to last sixteen cycles of the slower clock, like one that
+     - The Interface document requires a register port reset that begins less than two ``clk`` cycles
+       plus four ``cfg_clk`` cycles after ``rst_n`` rises to last sixteen cycles of the slower clock, like one that
        overlaps the core reset, so the core's answer settles on the raised flush before the port acts on
        it. The review's runs with no such reset inside that window had no failure (500 runs at each
        ratio).

@@ -16,9 +16,12 @@ document. Results are checked bit for bit against it.
 Ports
 -----
 
-Every input goes into a flop before any logic, except ``cfg_req``. The register port's capture and
-retire logic reads ``cfg_req`` directly, so a change of ``cfg_req`` acts at the next edge of ``cfg_clk``,
-the edge that also captures the fields. Every output comes from a flop, except that
+Every input goes into a flop before any logic, except ``cfg_req``, ``m_axis_tready`` and
+``s_axis_tvalid``. The register port's capture and retire logic reads ``cfg_req`` directly, so a change
+of ``cfg_req`` acts at the next edge of ``cfg_clk``, the edge that also captures the fields.
+``m_axis_tready`` selects the next state of the output slots (in release 1.3, slot 0's load, the ring
+pointers, the slot flags and the read credit), and ``s_axis_tvalid`` is ANDed with ``s_axis_tready``
+before its flop. Every output comes from a flop, except that
 ``s_axis_tready``, ``m_axis_tvalid`` and ``cfg_ack`` are each a flop ANDed with the registered reset
 of their clock, so that they fall from the edge that samples the reset. ``scan_out`` is driven by the
 chains after stitching.
@@ -285,7 +288,7 @@ waiting, while no bank is free to load, and outside a request.
 
 Every batch is exactly 256 beats. ``tlast`` is checked but does not end a batch. ``tlast`` high on
 any beat other than 255, or low on beat 255, sets error code 4 (FRAMING), and the batch goes on to
-256 beats.
+256 beats. Error and code 4 are set at the edge after the one that takes the beat.
 
 Output stream
 ~~~~~~~~~~~~~
@@ -358,7 +361,7 @@ constant.
    * - 0x0B
      - SMALL_FIRST
      - R
-     - The first small pivot: [31] valid, [8:0] batch, [11:10] tone within the batch, [15:12]
+     - The first small pivot: [31] valid, [8:0] batch number, [11:10] tone within the batch, [15:12]
        downdate index (position in the line list), [19:16] line.
    * - 0x0F
      - IDENT
@@ -405,9 +408,10 @@ is 4.
 An accepted START sets busy and clears done, PROGRESS, SMALL_COUNT, SMALL_FIRST and small pivot seen.
 It does not clear error or the error code.
 
-Busy stays 1 until the last beat of the request's last batch has been taken on the output stream. In
-the same cycle busy falls, done rises, and PROGRESS equals BATCH_COUNT. Done stays 1 until the next
-accepted START or a CLEAR.
+Busy stays 1 until the last beat of the request's last batch has been taken on the output stream. At
+the edge after the one that takes that beat, busy falls, done rises and PROGRESS reaches BATCH_COUNT,
+all together. PROGRESS likewise counts each batch at the edge after the one that takes its last beat.
+Done stays 1 until the next accepted START or a CLEAR.
 
 A request with SOURCE = stream takes its batches from the input stream and writes its results to the
 output stream. A request with SOURCE = finished takes no beats. It names the batches FIRST_BATCH and,
@@ -419,9 +423,10 @@ Held results
 ------------
 
 When the last downdate of a batch completes, its result is finished and held in its bank with the
-batch number as its tag. After the result has been written back it stays in the bank, so a later
-request with SOURCE = finished can idle further lines of that batch without loading it again. The
-rules are:
+batch number as its tag. A result is written back once its last word has been read from its bank. Up
+to four of its beats can then still wait on the output stream. After the result has been written back
+it stays in the bank, so a later request with SOURCE = finished can idle further lines of that batch
+without loading it again. The rules are:
 
 - The results of the two most recently finished batches are always held.
 - Older results are given up oldest first, when later batches need their banks (see below). While
@@ -629,9 +634,9 @@ again, so the flush level never changes before the core has answered its last ch
 is a port that sees the core reset as well (below). When the reset
 lasts long enough for the flush acknowledge to cross back during it, the port lowers the flush in the
 first cycle after the reset and is idle once the core has seen it fall and its answer has crossed back,
-a few cycles of each clock later. The unit bench bounds this at 10 ``cfg_clk`` and 6 ``clk`` cycles. A
-host request raised earlier waits, with ``cfg_ack`` low. A core reset does not stop the flush, because
-the core's half of the handshake is not reset.
+a few cycles of each clock later. The port is idle at most 10 ``cfg_clk`` and 6 ``clk`` cycles after the
+reset ends. A host request raised earlier waits, with ``cfg_ack`` low. A core reset does not stop the
+flush, because the core's half of the handshake is not reset.
 
 At power-up the handshake flops of both domains start in any state, and the core half has no reset of
 its own. The port sees the core reset through a synchronizer, from one to three ``cfg_clk`` cycles after
@@ -643,8 +648,8 @@ so the two resets must meet two rules, with both clocks running:
 
 - At power-up, and whenever ``rst_n`` and ``cfg_rst_n`` are low together, they stay low together for at
   least sixteen cycles of the slower clock.
-- A register port reset that begins less than two ``clk`` and four ``cfg_clk`` cycles after ``rst_n``
-  rises lasts at least sixteen cycles of the slower clock.
+- A register port reset that begins less than two ``clk`` cycles plus four ``cfg_clk`` cycles after
+  ``rst_n`` rises lasts at least sixteen cycles of the slower clock.
 
 Outside these cases either reset alone may be of any length. The flush loop settles within five ``clk``
 and eight ``cfg_clk`` cycles of the first edge at which the port sees both resets, thirteen cycles of the
@@ -671,7 +676,10 @@ Where requests meet
      - CLEAR acts first, then START is checked. A refused START leaves error set with its code.
    * - CLEAR while busy
      - Clears done, error, the error code, small pivot seen, SMALL_COUNT and SMALL_FIRST. The request
-       goes on, and later small pivots are counted from zero. PROGRESS is not cleared.
+       goes on, and later small pivots are counted from zero. PROGRESS is not cleared. A framing error,
+       the request's last beat or a small-pivot count in the CLEAR's own core cycle acts after the
+       CLEAR, so error stays 1 with code 4, done rises, or the small pivot is the first case counted
+       since the CLEAR (SMALL_COUNT 1, SMALL_FIRST that case).
    * - Write to a request register while busy
      - Stored and read back at once. The running request keeps the copy taken at its START.
    * - Read of STATUS, PROGRESS, SMALL_COUNT or SMALL_FIRST while busy

@@ -561,7 +561,10 @@ Port budgets
 ~~~~~~~~~~~~
 
 Every input goes into a flop and every output comes from a flop, so the block's share of a port
-path is only the wire and buffers between the pin and that flop.
+path is only the wire and buffers between the pin and that flop. Two inputs are exceptions, and their
+share also includes that logic: ``m_axis_tready`` selects the next state of the output slots (in release
+1.3, slot 0's load, the ring pointers, the slot flags and the read credit), and ``s_axis_tvalid`` is
+ANDed with ``s_axis_tready`` before its flop.
 
 .. list-table::
    :header-rows: 1

@@ -152,7 +152,7 @@ than `cfg_clk`, which release 1.0 had. `signoff/pending` is empty. Open:
   changes no output (`doc/plan.rst`, Release 1.3).
 - Releases 1.1 and 1.2 put two rules on the chip's reset control: both resets held together for sixteen
   cycles of the slower clock at power-up and whenever they are low together, and a register port reset that
-  begins within two `clk` and four `cfg_clk` cycles after `rst_n` rises held as long
+  begins less than two `clk` cycles plus four `cfg_clk` cycles after `rst_n` rises held as long
   (`doc/interface.rst`, Resets). The top-level bench and the four-state check hold both resets for less
   than the rule at their start, where it does no harm (`runs/r16_release_1_1.rst`).
 - Sign-off's DRC checks a fifth of the die's 308 windows a run, weighted to the windows that hold most.
