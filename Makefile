@@ -81,12 +81,16 @@ $(BUILD)/synth.v: $(BUILD)/synth.key
 # FLOORPLAN
 floorplan: $(BUILD)/floorplan.odb
 
+# Every pin then comes from the committed list, which holds the pins of the released layouts, so a new
+# layout keeps the chip's pins.
 $(BUILD)/floorplan.key: $(BUILD)/synth.v FORCE
-	$(call stamp,$< flow/floorplan.tcl $(STAGE_INPUTS),$(LIB_FILES) $(LEF_FILES))
+	$(call stamp,$< flow/floorplan.tcl flow/power/pins.tcl $(POWER_PINS) $(STAGE_INPUTS),$(LIB_FILES) $(LEF_FILES))
 
 $(BUILD)/floorplan.odb: $(BUILD)/floorplan.key
 	$(call layout_stage,floorplan)
-	cat $(BUILD)/floorplan.rpt
+	PIN_LIST=$(POWER_PINS) /usr/bin/time -f 'pins %e s' -a -o $(BUILD)/times.txt $(PNR) flow/power/pins.tcl \
+	  >> $(BUILD)/floorplan.log 2>&1 || { tail -20 $(BUILD)/floorplan.log; exit 1; }
+	cat $(BUILD)/floorplan.rpt $(BUILD)/pins.rpt
 
 # SCAN FLOPS
 scan: $(BUILD)/scan.odb
@@ -285,6 +289,7 @@ signoff: $(BUILD)/final.gds views
 	$(MAKE) --no-print-directory clock-report clock-report-test CLOCK_DB=$(BUILD)/final.odb || echo clock-report >> $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory scan-shift xprop GATE_NETLIST=$(BUILD)/final.v || echo simulation >> $(SIGNOFF_FAILED)
 	python3 scripts/check_slvt.py $(BUILD)/final.def || echo slvt >> $(SIGNOFF_FAILED)
+	python3 scripts/pin_list.py check $(BUILD)/final.def $(POWER_PINS) || echo pins >> $(SIGNOFF_FAILED)
 	python3 scripts/check_fanout.py --before $(BUILD)/synth.v --after $(BUILD)/final.v \
 	  --list $(BUILD)/cloned_registers.rst || echo fanout >> $(SIGNOFF_FAILED)
 	tests/latency/run.sh $(BUILD)/latency || echo latency >> $(SIGNOFF_FAILED)
@@ -737,10 +742,11 @@ power-checks: $(POWER)/final.def
 	@if [ -s $(POWER_CHECKS_FAILED) ]; then echo "power-checks: failed: $$(tr '\n' ' ' < $(POWER_CHECKS_FAILED))"; exit 1; fi
 	@echo "power-checks: every own check passed on release 1.2's netlists"
 
-# RELEASES 1.0, 1.1 AND 1.2 AGAINST THEIR RECORDED RUNS
-# Releases 1.0 and 1.1 must come out as in run r17 and release 1.2 as in run r26, whose final DEFs' hashes
-# are committed. The rule stands after the ECO's and release 1.2's variables, which its prerequisites name.
-RELEASE_DEFS := runs/r17_final_defs.sha256 runs/r26_final_defs.sha256
+# RELEASES AGAINST THEIR RECORDED RUN
+# Every release must come out as in run r32, whose final DEFs' hashes are committed. Release 1.3's DEF is
+# built by its sign-off, which runs first. The rule stands after the ECO's and release 1.2's variables, which
+# its prerequisites name.
+RELEASE_DEFS := runs/r32_final_defs.sha256
 
 .PHONY: release-defs
 release-defs: $(BUILD)/final.def $(ECO)/final.def $(POWER)/final.def

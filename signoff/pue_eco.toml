@@ -47,17 +47,17 @@ reason = "The core holds its read data while its acknowledge is high; cfg_rdata 
 
 
 # ECO TARGETS
-# Set from the patch (build/pue_eco/patch.rpt) and the ECO round of run r15, the handshake with its
-# power-up flush (build/pue_eco/eco_changes.rpt). The patch adds 72 gates of the changed cones and 9 flops, and the
-# repair on the new logic adds 2 buffers.
+# Set from the patch (build/pue_eco/patch.rpt) and the ECO round of run r32, on release 1.0's layout with the
+# sequencer's status fix (build/pue_eco/eco_changes.rpt). The patch adds 140 gates of the changed cones and
+# 9 flops, and the repair on the new logic adds 4 buffers.
 [[goal]]
 figure = "cells_added"
-max = 83
+max = 153
 
-# The 91 gates of the old cones that the patch leaves without loads.
+# The 158 gates of the old cones that the patch leaves without loads.
 [[goal]]
 figure = "cells_removed"
-max = 91
+max = 158
 
 # Every start cell is locked and held while the new cells are placed and repaired.
 [[goal]]
@@ -68,8 +68,8 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# 200 nets whose pins the patch and the repair changed, and 108 neighbouring nets whose wires the
-# detailed router moved to make room, out of about 57,000.
+# 400 nets whose pins the patch and the repair changed, and 175 neighbouring nets whose wires the
+# detailed router moved to make room, out of about 56,000.
 [[goal]]
 figure = "nets_rerouted"
-max = 308
+max = 575
