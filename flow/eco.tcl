@@ -29,6 +29,29 @@ proc eco_misses {} {
   return $misses
 }
 
+# Sign-off holds the clock slew at register pins to 60 ps at TT, a corner that the flow does not load. On this
+# tree the slow corner reads 1.34 to 1.36 times the typical at the slowest leaf pins (run r32), so a leaf net
+# whose slowest register pin reads over 80 ps at SS is a miss, and its buffer is sized up.
+set clock_sink_slew_limit 80    ;# ps at SS on extracted wires, 59 to 59.5 ps at TT
+
+proc clock_slew_misses {} {
+  set misses {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set worst [expr {max($worst, [get_property [get_pins [$iterm getName]] slew_max])}]
+    }
+    if {$worst > $::clock_sink_slew_limit} {
+      lappend misses [$driver getInst]
+    }
+  }
+  return $misses
+}
+
 proc cell_masters {} {
   set masters {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -41,13 +64,17 @@ proc cell_masters {} {
 extract_for_timing $::env(BUILD_DIR)/eco_before.spef
 report_scenes $report_file
 set misses [eco_misses]
+set clock_misses [clock_slew_misses]
+if {[llength $clock_misses]} {
+  lappend misses "[llength $clock_misses] clock leaf nets over $clock_sink_slew_limit ps at register pins"
+}
 set before [cell_masters]
 
 if {![llength $misses]} {
   # The routed database goes on unchanged: it is copied, so that the router's patches stay as written. The
   # copy keeps the routed database's date, so it is dated now, or make would take the stage as never done.
   set channel [open $changes_file w]
-  puts $channel "no change: no setup, hold, slew, capacitance or fanout miss on the routed design's extracted wires"
+  puts $channel "no change: no setup, hold, slew, capacitance, fanout or clock slew miss on the routed design's extracted wires"
   close $channel
   file copy -force $::env(BUILD_DIR)/route.odb $::env(BUILD_DIR)/eco.odb
   file mtime $::env(BUILD_DIR)/eco.odb [clock seconds]
@@ -61,6 +88,21 @@ set report [open $report_file a]
 puts $report "misses before the change: [join $misses {; }]"
 close $report
 global_route -start_incremental
+
+# Each slow leaf's buffer steps up the tree's buffer list until its register pins meet the limit.
+while {[llength $clock_misses]} {
+  set stepped 0
+  foreach inst $clock_misses {
+    set index [lsearch -exact $clock_buffers [[$inst getMaster] getName]]
+    if {$index >= 0 && $index < [llength $clock_buffers] - 1} {
+      $inst swapMaster [[ord::get_db] findMaster [lindex $clock_buffers [expr {$index + 1}]]]
+      incr stepped
+    }
+  }
+  if {!$stepped} break
+  set clock_misses [clock_slew_misses]
+}
+
 repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin $routed_hold_margin
@@ -123,6 +165,9 @@ write_db $::env(BUILD_DIR)/eco.odb
 extract_for_timing $::env(BUILD_DIR)/eco.spef
 report_scenes $report_file
 set misses [eco_misses]
+if {[llength [clock_slew_misses]]} {
+  lappend misses "[llength [clock_slew_misses]] clock leaf nets over $clock_sink_slew_limit ps at register pins"
+}
 if {[llength $misses]} {
   error "the change leaves misses: [join $misses {; }]; see $report_file and $changes_file"
 }

@@ -68,8 +68,8 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# 400 nets whose pins the patch and the repair changed, and 175 neighbouring nets whose wires the
+# 400 nets whose pins the patch and the repair changed, and 176 neighbouring nets whose wires the
 # detailed router moved to make room, out of about 56,000.
 [[goal]]
 figure = "nets_rerouted"
-max = 575
+max = 576
