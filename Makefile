@@ -282,23 +282,38 @@ picture-routed: $(BUILD)/final.def
 SIGNOFF_FAILED := $(BUILD)/signoff_failed.txt
 SIGNOFF_OPTIONS ?=
 
+# Every release is built first, then the sign-offs run two at a time, release 1.0 with the ECO and release 1.2
+# with release 1.3, each pair in the background of one shell; two at once stay well inside the machine's memory.
 signoff: $(BUILD)/final.gds views
 	rm -f $(SIGNOFF_FAILED)
-	signoff run signoff/$(TOP).toml --out build/signoff/$(TOP) $(SIGNOFF_OPTIONS) || echo sign-off >> $(SIGNOFF_FAILED)
-	$(MAKE) --no-print-directory check-floorplan check-floorplan-test || echo floorplan >> $(SIGNOFF_FAILED)
-	$(MAKE) --no-print-directory clock-report clock-report-test CLOCK_DB=$(BUILD)/final.odb || echo clock-report >> $(SIGNOFF_FAILED)
-	$(MAKE) --no-print-directory scan-shift xprop GATE_NETLIST=$(BUILD)/final.v || echo simulation >> $(SIGNOFF_FAILED)
-	python3 scripts/check_slvt.py $(BUILD)/final.def || echo slvt >> $(SIGNOFF_FAILED)
-	python3 scripts/pin_list.py check $(BUILD)/final.def $(POWER_PINS) || echo pins >> $(SIGNOFF_FAILED)
-	python3 scripts/check_fanout.py --before $(BUILD)/synth.v --after $(BUILD)/final.v \
-	  --list $(BUILD)/cloned_registers.rst || echo fanout >> $(SIGNOFF_FAILED)
-	tests/latency/run.sh $(BUILD)/latency || echo latency >> $(SIGNOFF_FAILED)
-	$(MAKE) --no-print-directory eco-signoff || echo eco >> $(SIGNOFF_FAILED)
-	$(MAKE) --no-print-directory power-signoff || echo release-1.2 >> $(SIGNOFF_FAILED)
-	$(MAKE) --no-print-directory grade-signoff || echo release-1.3 >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory -j3 eco-gds eco-views power-gds power-views grade-gds grade-views || echo build >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory release-1.0-signoff || echo release-1.0 >> $(SIGNOFF_FAILED) & \
+	  $(MAKE) --no-print-directory eco-signoff > $(ECO)/eco_signoff.log 2>&1 || echo eco >> $(SIGNOFF_FAILED) & \
+	  wait; cat $(ECO)/eco_signoff.log
+	$(MAKE) --no-print-directory power-signoff > $(POWER)/power_signoff.log 2>&1 || echo release-1.2 >> $(SIGNOFF_FAILED) & \
+	  $(MAKE) --no-print-directory grade-signoff > $(GRADE)/grade_signoff.log 2>&1 || echo release-1.3 >> $(SIGNOFF_FAILED) & \
+	  wait; cat $(POWER)/power_signoff.log $(GRADE)/grade_signoff.log
 	$(MAKE) --no-print-directory release-defs || echo release-defs >> $(SIGNOFF_FAILED)
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: failed: $$(tr '\n' ' ' < $(SIGNOFF_FAILED))"; exit 1; fi
 	@echo "signoff: the sign-off command and every own check passed, on release 1.0, the ECO, release 1.2 and release 1.3"
+
+# Release 1.0's sign-off and own checks; every check runs, and the target fails at the end if any failed.
+RELEASE_FAILED := $(BUILD)/release_failed.txt
+
+.PHONY: release-1.0-signoff
+release-1.0-signoff: $(BUILD)/final.gds views
+	rm -f $(RELEASE_FAILED)
+	signoff run signoff/$(TOP).toml --out build/signoff/$(TOP) $(SIGNOFF_OPTIONS) || echo sign-off >> $(RELEASE_FAILED)
+	$(MAKE) --no-print-directory check-floorplan check-floorplan-test || echo floorplan >> $(RELEASE_FAILED)
+	$(MAKE) --no-print-directory clock-report clock-report-test CLOCK_DB=$(BUILD)/final.odb || echo clock-report >> $(RELEASE_FAILED)
+	$(MAKE) --no-print-directory scan-shift xprop GATE_NETLIST=$(BUILD)/final.v || echo simulation >> $(RELEASE_FAILED)
+	python3 scripts/check_slvt.py $(BUILD)/final.def || echo slvt >> $(RELEASE_FAILED)
+	python3 scripts/pin_list.py check $(BUILD)/final.def $(POWER_PINS) || echo pins >> $(RELEASE_FAILED)
+	python3 scripts/check_fanout.py --before $(BUILD)/synth.v --after $(BUILD)/final.v \
+	  --list $(BUILD)/cloned_registers.rst || echo fanout >> $(RELEASE_FAILED)
+	tests/latency/run.sh $(BUILD)/latency || echo latency >> $(RELEASE_FAILED)
+	@if [ -s $(RELEASE_FAILED) ]; then echo "release-1.0-signoff: failed: $$(tr '\n' ' ' < $(RELEASE_FAILED))"; exit 1; fi
+	@echo "release-1.0-signoff: the sign-off command and every own check passed on release 1.0"
 
 clean:
 	rm -rf $(BUILD)

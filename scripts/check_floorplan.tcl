@@ -14,7 +14,7 @@ if {[info exists ::env(CHECK_TEST)]} {
   set text [read [set channel [open $def_file]]]
   close $channel
   regexp {DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $text -> die_left die_bottom die_right die_top
-  set pin_pattern {(- pt_out_data\[0\] [^;]*?LAYER \S+ \( (-?\d+) [^;]*?PLACED \( )-?\d+ (-?\d+ \))}
+  set pin_pattern {(- pt_out_data\[0\] [^;]*?LAYER \S+ \( (-?\d+) [^;]*?(?:PLACED|FIXED) \( )-?\d+ (-?\d+ \))}
   if {![regexp $pin_pattern $text -> head shape_left tail]} {
     puts "FAIL: self test found no pt_out_data\[0\] in $def_file"
     exit 1
