@@ -282,17 +282,15 @@ picture-routed: $(BUILD)/final.def
 SIGNOFF_FAILED := $(BUILD)/signoff_failed.txt
 SIGNOFF_OPTIONS ?=
 
-# Every release is built first, then the sign-offs run two at a time, release 1.0 with the ECO and release 1.2
-# with release 1.3, each pair in the background of one shell; two at once stay well inside the machine's memory.
+# Every release is built first, three stages at a time, then signed off one after another: two sign-offs at
+# once ran out of memory in run r32.
 signoff: $(BUILD)/final.gds views
 	rm -f $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory -j3 eco-gds eco-views power-gds power-views grade-gds grade-views || echo build >> $(SIGNOFF_FAILED)
-	$(MAKE) --no-print-directory release-1.0-signoff || echo release-1.0 >> $(SIGNOFF_FAILED) & \
-	  $(MAKE) --no-print-directory eco-signoff > $(ECO)/eco_signoff.log 2>&1 || echo eco >> $(SIGNOFF_FAILED) & \
-	  wait; cat $(ECO)/eco_signoff.log
-	$(MAKE) --no-print-directory power-signoff > $(POWER)/power_signoff.log 2>&1 || echo release-1.2 >> $(SIGNOFF_FAILED) & \
-	  $(MAKE) --no-print-directory grade-signoff > $(GRADE)/grade_signoff.log 2>&1 || echo release-1.3 >> $(SIGNOFF_FAILED) & \
-	  wait; cat $(POWER)/power_signoff.log $(GRADE)/grade_signoff.log
+	$(MAKE) --no-print-directory release-1.0-signoff || echo release-1.0 >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory eco-signoff || echo eco >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory power-signoff || echo release-1.2 >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory grade-signoff || echo release-1.3 >> $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory release-defs || echo release-defs >> $(SIGNOFF_FAILED)
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: failed: $$(tr '\n' ' ' < $(SIGNOFF_FAILED))"; exit 1; fi
 	@echo "signoff: the sign-off command and every own check passed, on release 1.0, the ECO, release 1.2 and release 1.3"
