@@ -820,7 +820,11 @@ phase, and register and request errors. Release 1.1 adds three runs of the regis
 to ``cfg_clk`` ratios of 5:1, 1:1 and 1:4, and the register port's unit bench sweeps the same ratios at
 16 phases each, with a reset on every edge of an access (``eco/register_port_tests.patch``). Unit
 benches check each arithmetic unit bit for bit against the model and each port unit at full rate,
-under backpressure and through resets. Own checks cover what sign-off does not measure: the pivot chain and element update latency at the SRAM pins
+under backpressure and through resets. The sequencer's unit bench checks the status registers after every
+edge against a model in which a CLEAR acts before every other update of its cycle, with random CLEAR,
+START, framing error, small-pivot and last-beat traffic, and clears in the cycle of a small-pivot count
+after 0 to 7 and after 12 counted cases. The top-level testbench writes CLEAR only while no request runs,
+alone or with START. Own checks cover what sign-off does not measure: the pivot chain and element update latency at the SRAM pins
 (``tests/latency``), the SLVT share and the fanout of the operand registers (``scripts/``), the scan
 shift through every chain and a four-state simulation after reset (``tests/scan``, ``tests/xprop``).
 
