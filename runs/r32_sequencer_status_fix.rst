@@ -133,18 +133,18 @@ Figures
 
 Sign-off figures of run r29 (the earlier layouts) and of run r32:
 
-=============================  ==============  ==============  ==============  ==============
-Figure                         1.0             1.1             1.2             1.3
-=============================  ==============  ==============  ==============  ==============
-Setup slack at SS, r29         +37.2 ps        +37.2 ps        +27.6 ps        +28.5 ps
-Setup slack at SS, r32         +34.7 ps        +34.7 ps        +36.1 ps        +20.6 ps
-Hold slack at FF, r29          +7.3 ps         +7.7 ps         +5.6 ps         +9.9 ps
-Hold slack at FF, r32          +10.5 ps        +10.5 ps        +10.1 ps        +9.7 ps
-Placed cells, r29 / r32        - / 50,769      52,035 / 50,764 49,437 / 49,236 55,466 / 56,280
-Logic power, r29 / r32 (mW)    - / 27.4        27.2 / 27.5     24.8 / 24.9     32.2 / 32.6
-IR drop, r29 / r32             - / 1.85%       1.97% / 1.85%   2.03% / 1.80%   1.82% / 1.89%
-Clock slew at TT, r32          56.8 ps         56.8 ps         46.3 ps         58.6 ps
-=============================  ==============  ==============  ==============  ==============
+===========================  ==========  ===============  ===============  ===============
+Figure                       1.0         1.1              1.2              1.3
+===========================  ==========  ===============  ===============  ===============
+Setup slack at SS, r29       +37.2 ps    +37.2 ps         +27.6 ps         +28.5 ps
+Setup slack at SS, r32       +34.7 ps    +34.7 ps         +36.1 ps         +20.6 ps
+Hold slack at FF, r29        +7.3 ps     +7.7 ps          +5.6 ps          +9.9 ps
+Hold slack at FF, r32        +10.5 ps    +10.5 ps         +10.1 ps         +9.7 ps
+Placed cells, r29 / r32      - / 50,769  52,035 / 50,764  49,437 / 49,236  55,466 / 56,280
+Logic power, r29 / r32 (mW)  - / 27.4    27.2 / 27.5      24.8 / 24.9      32.2 / 32.6
+IR drop, r29 / r32           - / 1.85%   1.97% / 1.85%    2.03% / 1.80%    1.82% / 1.89%
+Clock slew at TT, r32        56.8 ps     56.8 ps          46.3 ps          58.6 ps
+===========================  ==========  ===============  ===============  ===============
 
 A dash is a figure that r29 did not record. Release 1.2's logic power is 9.5% under release 1.1's in r32, against its goal of at most 25.30 mW (24.86).
 Mutants: releases 1.0 and 1.1 caught 30 of 30 and 18 and 17 of 20 in control logic; release 1.2 kept the

@@ -203,7 +203,8 @@ equivalence proof of its placed netlist against its own RTL. The groups run side
 an empty HOME it passed 39 of 39 steps in 31 minutes, with a `make signoff` and a sign-off of the grade
 running beside it on the same machine. On a clean checkout of commit bd92973 with an empty HOME, alone on the
 machine, it passed 39 of 39 steps in 1,219 s (20 minutes, run r30). On a clean checkout of commit ce869ac, alone on
-the machine that ran r31, it passed 39 of 39 steps in 497 s.
+the machine that ran r31, it passed 39 of 39 steps in 497 s. On a clean checkout of commit 2be84f9 with an
+empty HOME, beside the parallel build of run r32, it passed 39 of 39 steps in 1,601 s.
 The grade's group runs the register-port unit bench a second time, its longest step.
 
 `make signoff` builds release 1.0 from the RTL to GDS, through the ECO stage on the routed database, and
