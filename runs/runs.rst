@@ -459,7 +459,7 @@ area is the standard-cell area without the SRAMs. Each run has a record of its o
      - 4
      - every release laid out again with the sequencer's status fix; ``make signoff`` from a clean clone:
        SIGNOFF PASS for releases 1.0 and 1.3, the ECO's and release 1.2's sign-offs stopped by the
-       out-of-memory killer and run again alone on the same build, SIGNOFF PASS; exit 1
+       out-of-memory killer and run again alone on the same build, SIGNOFF PASS; exit 2
      - +20.6
      - 0
      - +9.7
